@@ -179,9 +179,11 @@ idle cycle, which also gives no result and is never used for table
 writes. The sequencer may grant bubbles when ``seq_bubble_req`` is low.
 They are then ignored.
 
-A WRITE_PATTERN uses 512 granted bubbles: 256 reads and 256 writes, one
-per SRAM word, in that order of word addresses with each read before its
-write. Lookups are never delayed or changed by a pattern write, because
+A WRITE_PATTERN reads and writes back each of the 256 SRAM words in
+order of word address, one read and one write per granted bubble. A
+grant in the cycle right after a read bubble is not used, because the
+word is still being updated, so a pattern write takes between 512 and
+767 granted bubbles. Lookups are never delayed or changed by a pattern write, because
 the slot that it writes is invalid in both epochs.
 
 AHB-Lite interface
@@ -366,8 +368,8 @@ reset cut off. STATUS.RESULT keeps the code of the last command:
        but a core reset clears every valid bit, class ID and priority.
 
 Typical times, for a testbench watchdog: COMMIT and WRITE_ATTR complete
-in under 30 ``ahb_hclk`` cycles. WRITE_PATTERN completes about 16 cycles
-after its 512th granted bubble.
+in under 30 ``ahb_hclk`` cycles. WRITE_PATTERN completes about 16
+``ahb_hclk`` cycles after the last granted bubble that it uses.
 
 Reset behaviour
 ---------------

@@ -1,0 +1,141 @@
+Goldfield-ACL design review
+===========================
+
+The architecture was reviewed against the statement of work before design
+work began, by working concrete cases through it. Each row below is a
+fault that was shown with a failing case, and the specification now
+carries its fix. R12 to R15 came later, from the drain, the handshake
+and the sequencer budget, and their fixes are in the specification too.
+
+Bench runs are named by their ``+test=`` argument. Timing and layout runs
+are named by what they need, and none of those has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two 2-to-1 rule nodes in one stage need about 650 ps at SS (a
+       12-bit compare is about 150 ps of each 325), against 598 ps before
+       derates.
+     - serious
+     - Radix-4 nodes that compare all six pairs at once, 128 to 32 to 8 to
+       2 in stages 17 to 19 and a 2-to-1 node at stage 20, about 410 ps a
+       stage and 3,000 more cells a slice.
+     - placed slice timing at SS (not yet run), lookup with equal
+       priorities within and across slices
+   * - R2
+     - The final merge and the 555 um from the west station to the south
+       strip in one cycle miss by about 60 ps after uncertainty and OCV.
+     - serious
+     - The 2-to-1 merge runs at the spine centre as stage 22, and the
+       strip register (stage 23) has no logic. Latency becomes 23.
+     - flat timing across both levels (not yet run)
+   * - R3
+     - Insertion delay had no split. About 290 to 390 ps to the farthest
+       tap and 350 ps inside a slice give 690 to 740 ps against 650.
+     - serious
+     - At most 300 ps pin to tap and 320 ps tap to flop, SLVT clock
+       buffers, double width and spacing on the trunk and H-tree.
+     - H-tree report at SS and FF (not yet run)
+   * - R4
+     - An SRAM clock offset of 50 ps at SS shrinks to about 28 ps at FF,
+       while the typical-only macro keeps its 50 ps hold. Up to 3,588
+       macro inputs a slice miss hold by 5 to 10 ps.
+     - serious
+     - The offset is at least 50 ps at FF (about 90 ps at SS). Skew is
+       measured over flops, and the offset is reported apart.
+     - slice hold at FF after the clock tree, hold-buffer area script
+       (both not yet run)
+   * - R5
+     - The kit's macro model ORs a write. A freed slot that matched port 80
+       and is rewritten for port 443 still matches port 336 after commit.
+       From power-up, X spreads through whole rule SRAMs.
+     - serious
+     - Replace-write simulation models of the macros' own names, reset
+       values on valid bits, class IDs and priorities, and ``ce_in`` never
+       high with an unknown address.
+     - rewrite, four-state reset simulation (not yet run)
+   * - R6
+     - A fabric reset during a pattern write, then SET_VALID with GO. The
+       old command's ``ack`` completes SET_VALID, which never runs.
+     - serious
+     - The core copies the command on acceptance. GO needs the
+       synchronized ``ack`` and ``busy`` low, and their synchronizers
+       reset to 1.
+     - fabric_reset, with GO in the first cycle after the reset ends
+   * - R7
+     - A core reset during a pending pattern write. The executor leaves
+       reset idle, sees ``req`` and runs the command again. A replayed
+       COMMIT flips the epoch twice.
+     - serious
+     - The executor leaves reset with ``ack`` up and the code ABORTED, and
+       accepts a request only after it has seen ``req`` fall.
+     - core_reset, during a pattern write and during a COMMIT
+   * - R8
+     - A refused WRITE_ATTR sets its error bit and ``ack`` on one edge.
+       Through separate synchronizers ``ack`` can arrive first, and
+       software reads done.
+     - serious
+     - Only ``req``, ``ack`` and ``busy`` are synchronized. The code is
+       held from one core cycle before ``ack`` rises until ``req`` falls,
+       and sampled as qualified data.
+     - refuse, sign-off crossing check (not yet run)
+   * - R9
+     - Slices left reset about three cycles after the top, and no port
+       said when headers were accepted again.
+     - moderate
+     - Headers are accepted from E3 after ``rst_n`` rises, and the slices
+       leave reset before that header reaches them.
+     - core_reset and fabric_reset, with an access at E3
+   * - R10
+     - After a one-cycle ``rst_n`` pulse, a slice still holds a pre-reset
+       lookup at stage 20 and ``seq_res_valid`` rises for it.
+     - moderate
+     - ``seq_res_valid`` comes from the top's own valid and epoch record,
+       stages 2 to 23.
+     - core_reset, with a one-cycle reset in mid-traffic
+   * - R11
+     - 22 register stages were counted as a latency of 21 cycles.
+     - moderate
+     - Latency is counted port to port, 23 cycles with R2.
+     - the bench figure ``latency_cycles``, which every run prints
+   * - R12
+     - The drain ended at stage 16, but the rule tree works on priorities
+       in stages 17 to 20. A WRITE_ATTR after a CLEAR_VALID could change
+       a priority that an older lookup is still comparing.
+     - serious
+     - SET_VALID, CLEAR_VALID and COPY_VALID wait for the shadow epoch to
+       leave stages 2 to 20.
+     - epoch, refuse
+   * - R13
+     - The command could change between GO and the core's copy, after a
+       back-to-back AHB write or a fabric reset at the next fabric edge.
+       Only some clock phases fail.
+     - serious
+     - A fabric command register, with no reset, is loaded only at an
+       accepted GO.
+     - handshake
+   * - R14
+     - The 248 ps left inside the block at the ``seq_`` ports did not
+       count the clock insertion delay.
+     - serious
+     - The ``seq_`` ports are constrained against the mean clock arrival
+       at their port registers, and the integration notes require the
+       sequencer's clock to arrive with that latency at every corner.
+     - sign-off timing of ``goldfield_acl`` (not yet run)
+   * - R15
+     - After a short core reset, ``ack`` rose and fell before the fabric
+       saw it, so a command reported ABORTED could still run.
+     - serious
+     - ``ack`` and ``busy`` are held for at least 16 core cycles after the
+       reset synchronizer releases.
+     - handshake, core_reset
+
+The random run (three seeds) mixes all of these cases, and the workload
+run measures throughput.

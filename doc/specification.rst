@@ -1,0 +1,667 @@
+Goldfield-ACL specification
+===========================
+
+Goldfield-ACL is the ACL front end of one ingress pipeline. It takes one
+parsed IPv6 header per core cycle (709 ps, 1.41 GHz), compresses the
+source and destination prefixes to class IDs, builds a rule key from the
+classes and the header fields, and returns the winning ACL rule 23 cycles
+later. The lookup pipeline never stalls. Table writes use only the
+bubbles that the sequencer grants. The block is built in ASAP7 as eight
+identical match slices (``acl_slice``, placed as ``u_slice_0`` to
+``u_slice_7``) around a top (``goldfield_acl``) that holds the header
+input, both broadcasts, the cross-slice merges, the key builder, epoch
+control and the AHB-Lite registers.
+
+What you see at the ports and registers, including the slice ports, is
+given in Goldfield-ACL interfaces. This document says how the block is
+built and derives its sizes and budgets. Every constant named here lives
+in the package ``acl_pkg`` (``rtl/acl_pkg.sv``).
+
+Function
+--------
+
+A lookup crosses the top twice. The upper 64 bits of each address go to
+every slice, and each compression table returns the class ID of its
+lowest matching slot. The top keeps the class of the lowest global slot,
+taking slot order as {slice, slot}, for each address. It then builds the
+80-bit rule key (Goldfield-ACL interfaces, section Lookups) and sends it
+to every slice. Each slice returns its best rule, and the top keeps the
+matching rule with the smallest {priority, slice, slot}.
+
+Every table is ternary and built from SRAM words rather than CAM cells.
+The key is cut into 8-bit chunks, with one 256-word SRAM per chunk. Word
+``a`` of chunk ``c`` holds one bit per slot, set when value ``a`` matches
+that slot's value and mask on chunk ``c``. A slot matches when its bit is
+set in every chunk and its valid bit for the lookup's epoch is set. This
+is the segmented match of A Survey on Design of Content Addressable
+Memories (section IV), in which a word matches only when all of its
+segments match. Compression keeps the lowest matching slot, as a CAM
+priority encoder gives the lower address the higher priority (same
+survey, section II). You therefore load longer prefixes into lower slots
+to get a longest-prefix match, the use of ternary tables in address
+lookup that Energy-Efficient TCAM Design for IP Lookup Tables in 40nm LP
+CMOS describes (section 2.1.2.4 and chapter 4) and that Design of
+Low-Power Fully-Parallel Content-Addressable Memories builds a search
+engine for (abstract). Only these ideas are taken from the three
+documents. Their match-line and search-line circuits do not apply.
+
+.. list-table:: Tables of one slice at SLOTS = 128
+   :header-rows: 1
+
+   * - Table
+     - Key
+     - SRAMs
+     - Per-slot state in flops
+   * - Source compression
+     - upper 64 bits of the source address
+     - 8
+     - two valid bits, 8-bit class ID
+   * - Destination compression
+     - upper 64 bits of the destination address
+     - 8
+     - two valid bits, 8-bit class ID
+   * - Rules
+     - 80-bit rule key
+     - 10
+     - two valid bits, 12-bit priority
+
+Pipeline
+~~~~~~~~
+
+Each row is one register stage. A header that is on the port in cycle 0
+is loaded into stage 1 at the end of that cycle and its result is on the
+port in cycle 23. The latency is therefore 23 cycles against the
+specification's 25, and the two spare cycles are kept for timing fixes
+found at placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Place
+     - Work
+   * - 1
+     - top, south port strip
+     - header input register
+   * - 2
+     - top, spine centre
+     - epoch attached, prefixes launched, side fields enter a delay line
+   * - 3
+     - top, quarter stations
+     - prefix broadcast
+   * - 4
+     - slice port
+     - ``cmp_`` input register
+   * - 5
+     - SRAM
+     - 16 compression SRAMs read, address held in the macro
+   * - 6
+     - slice
+     - read registers, 2,048 bits
+   * - 7
+     - slice
+     - AND of 8 chunks, masked by the epoch's valid bit
+   * - 8
+     - slice
+     - lowest matching slot, one-hot
+   * - 9
+     - slice port
+     - class select, ``cmp_`` output register
+   * - 10
+     - top, quarter stations
+     - 4-to-1 merge, lowest slice index wins
+   * - 11
+     - top, spine centre
+     - 2-to-1 merge, key build
+   * - 12
+     - top, quarter stations
+     - key broadcast
+   * - 13
+     - slice port
+     - ``rule_`` input register
+   * - 14
+     - SRAM
+     - 10 rule SRAMs read
+   * - 15
+     - slice
+     - read registers, 1,280 bits
+   * - 16
+     - slice
+     - AND of 10 chunks, masked
+   * - 17 to 19
+     - slice
+     - rule-priority tree, one radix-4 level a stage (128 to 32 to 8 to 2)
+   * - 20
+     - slice port
+     - last 2-to-1 node, ``rule_`` output register
+   * - 21
+     - top, quarter stations
+     - 4-to-1 merge
+   * - 22
+     - top, spine centre
+     - 2-to-1 merge
+   * - 23
+     - top, south port strip
+     - result output register, no logic
+
+The 2-to-1 merges at the spine centre favour the west half on a tie,
+which keeps the lowest global slot. Side fields (next header, ports, TCP
+flags, traffic class, ingress port) wait in a delay line in the spine
+from stage 2 until the key is built at stage 11.
+
+Slice units
+-----------
+
+The slice holds its share of the three tables, each of ``SLOTS`` slots
+(128, see Budgets) in one SRAM per chunk. Its units, in pipeline order,
+are these.
+
+* Chunk reads. A lookup reads one word of every SRAM of a table, at the
+  address given by its chunk of the key. The read registers load only
+  after a lookup read, because the macro model drives X on its outputs
+  when ``ce_in`` is low. ``ce_in`` is high only for a lookup or an engine
+  access, and never with an unknown address.
+* AND reduction. The chunk words of each table are ANDed bit by bit and
+  masked by the valid bit that the lookup's epoch selects.
+* Slot-order priority encoders. Each compression table keeps its lowest
+  matching slot as a one-hot vector, which then selects that slot's class
+  ID at stage 9.
+* Rule-priority tree. Each node keeps the candidate with the smallest
+  {priority, slot}. A radix-4 node compares its four candidates in all
+  six pairs at once and then selects, because two 2-to-1 nodes in series
+  (about 325 ps each at SS) do not fit one stage. At SLOTS = 64 the tree
+  reduces as 4, 4, 2 and 2.
+* Update engine. It executes one command at a time from the update bus
+  (Goldfield-ACL interfaces, section Slice ports).
+
+A WRITE_PATTERN reads and rewrites all 256 words of every chunk of one
+table in parallel. Word ``A`` is read at the SRAM stage of one granted
+bubble (stage 5 for compression, 14 for rules), bit SLOT of each chunk's
+word is set to whether ``A`` matches the chunk's value under its mask,
+and the word is written back at the SRAM stage of a later granted bubble.
+The words between read and write are held in an update buffer of 10 x 128
+flops.
+
+Valid bits, class IDs and priorities are flops with a synchronous reset
+(768, 2,048 and 1,536 at 128 slots). The kit's macro model ORs a write
+into the word, which would keep bits that a rewrite must clear. Every
+simulation therefore uses the project's replace-write models
+(``rtl/sim/fakeram_256x128.sv`` and ``rtl/sim/fakeram_256x64.sv``), which
+carry the macro's name and ports. The SRAMs sit behind ``acl_sram``,
+which picks ``fakeram_256x128``, or ``fakeram_256x64`` when ``SLOTS`` is
+64.
+
+Table updates and epochs
+------------------------
+
+You write a command into the AHB registers and set GO (Goldfield-ACL
+interfaces, section Commands). The command crosses to the core through
+the handshake described under Clocks, resets and crossings. The core's
+command executor sits at the west end of the spine. It copies the command
+into its own register on the cycle it accepts the request, sends it on the
+in-order update bus and waits until all eight slices have answered with
+``upd_done`` before it takes the next one. The update bus and the done
+responses are registered in the spine and at the quarter stations, so
+that the executor at the west end reaches the east slices within the
+slice input budget. ``seq_bubble_req`` is high while a WRITE_PATTERN runs.
+
+Every slot has two valid bits, one for each epoch. A lookup takes the
+current epoch at stage 2 and uses it in both passes, so a class remap and
+the rules that depend on it take effect for the same lookups. COMMIT flips
+the current epoch at stage 2 for every lookup that enters after the core
+accepts it. The other epoch is the shadow epoch, and only its valid bits
+are changed by SET_VALID, CLEAR_VALID and COPY_VALID. WRITE_PATTERN and
+WRITE_ATTR are refused for a slot that is valid in either epoch, and a
+refused command changes nothing.
+
+The top keeps the valid bit and epoch of every lookup from stage 2 to
+stage 23. ``seq_res_valid`` comes from this record and not from the
+slices, and the record tells the executor when the shadow epoch has
+drained. SET_VALID, CLEAR_VALID and COPY_VALID wait until no lookup of the
+shadow epoch is left in stages 2 to 20, which takes at most 19 cycles
+after the last COMMIT. The drain must reach stage 20 and not only
+stage 16, where valid bits are last read. A lookup's rule winner is
+decided in stages 17 to 20 from the priority flops, so a WRITE_ATTR that
+follows a CLEAR_VALID could otherwise change a priority that an older
+lookup is still comparing. COMMIT itself never waits.
+
+A header and a bubble grant in the same cycle give a lookup, and the grant
+is ignored. A WRITE_PATTERN needs 512 to 767 granted bubbles
+(Goldfield-ACL interfaces, section Bubbles).
+
+Clocks, resets and crossings
+----------------------------
+
+The core clock ``clk`` and the fabric clock ``ahb_hclk`` (2 ns) are
+asynchronous, and the two domains meet only at the command handshake.
+In scan shift both clock ports run at 250 MHz.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``ahb_hresetn`` each pass through a two-flop reset
+synchronizer (``acl_reset_sync``) with asynchronous assertion. These are
+the only flops with an asynchronous reset, and they are not scanned.
+Every other flop has a synchronous reset or none, because the kit's scan
+flop (SDFH) has no asynchronous reset. Data pipeline flops need no reset.
+Control flops, valid bits, class IDs and priorities have one. The slices
+get ``rst`` (active high) from a top register, released before the first
+header after a reset reaches stage 4. The first header is accepted at E3
+after ``rst_n`` rises, and the first AHB transfer at E3 after
+``ahb_hresetn`` rises (Goldfield-ACL interfaces, section Reset behaviour,
+which also says what a reset of either domain alone does).
+
+Command handshake
+~~~~~~~~~~~~~~~~~
+
+Only ``req``, ``ack`` and a core ``busy`` level cross between the
+domains, each through ``acl_sync`` (two flops, synchronous reset to a
+parameter value). The command and the result code cross as qualified data.
+
+1. GO is accepted only when ``req``, the synchronized ``ack`` and the
+   synchronized ``busy`` are all 0. At an accepted GO the fabric copies
+   CMD, ATTR, VALUE and MASK into a fabric command register and raises
+   ``req``. That register has no reset and changes only at an accepted
+   GO.
+2. The core sees ``req`` through ``acl_sync``, copies the fabric command
+   register into its own command register on the cycle it accepts, and
+   raises ``busy``.
+3. The core runs the command, puts the result code into a core register
+   one core cycle before it raises ``ack``, and holds code and ``ack``
+   until it sees ``req`` low. It then drops ``ack``, and ``busy`` once
+   ``ack`` is low.
+4. The fabric samples the result code when it sees the synchronized
+   ``ack`` high while ``req`` is high, and then drops ``req``.
+
+The synchronizers that carry ``ack`` and ``busy`` into the fabric reset
+to 1, so a command that is still running in the core after a fabric
+reset blocks the next GO and is never taken for it.
+
+After a core reset the core raises ``ack`` and ``busy`` with the code
+ABORTED, holds them for at least 16 core cycles after its reset
+synchronizer releases, and then waits for ``req`` low before it drops
+them. A GO that the fabric accepts before it has seen ``ack`` high (up to
+three fabric cycles, 6 ns) reaches the core through the request
+synchronizer within three more core cycles (2.1 ns). The 16 cycles
+(11.3 ns) cover that, so such a GO is reported ABORTED and never runs.
+
+Floorplan
+---------
+
+The sizes below are derived from the macro and from the planned cell
+count. The cell area is an estimate until the first synthesis, and the
+slice outline is fixed from the measured figure at RTL freeze.
+
+SRAM macro
+~~~~~~~~~~
+
+``fakeram_256x128`` is 16.72 x 84.0 um (1,404.5 um2). Its 267 signal pins
+lie on one long edge, on M4, with the read data in the 37 um nearest one
+end and the clock, address and enables at the other. It blocks M1 to M4
+and carries its supplies as M4 stripes. ``fakeram_256x64`` is
+16.72 x 42.0 um. The macro has a typical view only, so every SRAM timing
+figure here (218 ps clock to output, 50 ps setup and hold) is an
+estimate.
+
+Slice outline
+~~~~~~~~~~~~~
+
+The slice utilization of 63% counts standard cells, taps and macros over
+the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Assumption
+     - Area (um2)
+   * - Macros
+     - 26 x 16.72 x 84.0
+     - 36,516
+   * - Flops
+     - about 11,000 scan flops at 0.36 (SDFHx1 is 1.35 x 0.27 um)
+     - 3,960
+   * - Other cells
+     - about 29,000 at 0.08 on average
+     - 2,320
+   * - Taps
+     - 326 rows x 13 tap and end cells x 0.029
+     - 124
+   * - Total
+     -
+     - 42,920
+
+The flops are the 3,328 read registers, 4,352 per-slot flops, the
+1,280-flop update buffer, about 1,300 in the match and tree stages and
+about 500 at the ports and in control. The core must then be
+42,920 / 0.63 = 68,127 um2. Its width is set by the macro rows and its
+height by the area. The 40,000 cells and the 0.16 um2
+mean cell area (6,280 / 40,000) are estimates until the first synthesis.
+
+Macro rows
+~~~~~~~~~~
+
+The 13 macros of each row stand upright in pairs whose pin edges face one
+shared pin channel, so that a slot's bits lie at one height across the
+row. Read from the west, a row holds a 1 um gap, six pairs (16.72 + 6 +
+16.72 um) with 1 um gaps between their backs, a 1 um gap, and the
+thirteenth macro with its own 6 um pin channel at the east edge.
+
+| 1 + 6 x 39.44 + 5 x 1 + 1 + 16.72 + 6 = 266.36 um
+
+The pin channels and the gaps carry no rows, only pin escapes on M4 that
+turn onto M5 and M6, because rows under 14 um beside a macro get no tap
+cells. The upper row holds the eight source chunks and rule chunks 0 to
+4, the lower row the eight destination chunks and rule chunks 5 to 9. The
+lower row is mirrored about x, so the read-data end of every macro faces
+the band between the rows.
+
+From the port edge, the slice holds a port strip of 10.8 um (40 rows)
+with the port registers, the upper macro row (84 um), the band (77.16 um,
+286 rows), and the lower macro row (84 um) flush with the far edge.
+
+| 68,127 / 266.36 = 255.8 um, rounded up to 948 rows = 255.96 um
+| 10.8 + 84 + 77.16 + 84 = 255.96 um
+
+The slice outline is 266.36 x 255.96 um (68,178 um2, 62.95% utilized).
+Figures are before snapping macros to the placement grid. The band holds
+the read registers along both of its edges, the AND trees, the encoders,
+the rule tree, the update engine and the per-slot flops. Slice pins lie in
+the middle half of the port edge, on both sides of the clock tap, and the
+``rule_`` outputs sit at its centre because they feed the top's most
+critical path.
+
+Die
+~~~
+
+The slices stand in two rows of four about a 40 um spine. The north row is
+mirrored about x, so every port edge faces the spine. Slices are numbered
+column by column from the west, south first, so slices 0 to 3 lie west of
+the centre and 4 to 7 east. Plain channels between columns are 12 um, and
+a 12 um port strip runs along the south edge.
+
+| width = 4 x 266.36 + 3 x 12 = 1,101.44 um
+| height = 12 + 255.96 + 40 + 255.96 = 563.92 um
+
+The die is 1,101.44 x 563.92 um, 1.95 to 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Holds
+   * - Spine
+     - 1,101.44 x 40
+     - stations, key builder, epoch control and record, delay line,
+       H-tree, and at the west end the AHB block and command executor
+   * - South port strip
+     - 1,101.44 x 12, used near the centre
+     - sequencer port registers (stages 1 and 23), the ``clk`` pin
+   * - Middle channel
+     - 12 x 255.96
+     - header and result trunk between the strip and the spine
+   * - Slice
+     - 266.36 x 255.96
+     - see above
+
+The sequencer ports are centred on the south edge. AHB-Lite and scan pins
+are on the west edge within the spine. The quarter stations sit in the
+spine over the channels between columns 0 and 1 and between columns 2 and
+3. The west one serves slices 0 to 3 and the east one slices 4 to 7.
+
+.. list-table:: Main distances
+   :header-rows: 1
+
+   * - From
+     - To
+     - Distance (um)
+   * - Spine centre (550.72, 287.96)
+     - quarter station (272.36 or 829.08)
+     - 278.36
+   * - Quarter station
+     - farthest slice pin, a quarter of the way in from the slice's far
+       side
+     - 205.77 + 20 = 225.8
+   * - Quarter station
+     - ``rule_`` output pins at the centre of a port edge
+     - 139.18 + 20 = 159.2
+   * - South strip
+     - spine centre, up the middle channel
+     - 12 + 255.96 + 20 = 288
+
+Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
+only.
+
+Clock tree
+----------
+
+A scripted H-tree on M6 and M7 runs from the spine centre to one tap per
+slice at the centre of its port edge, with buffers at each branch in the
+spine. Each slice builds its own tree from its tap. The top's stations
+hang off the nearest H-tree node with a delay that puts them at the
+slices' mean register arrival at both corners.
+
+Insertion delay must stay within 650 ps at SS. It is split as at most 300
+ps from the clock pin to a tap and 320 ps from a tap to a flop, which
+leaves 30 ps of the 650. Every tap is 725 um of wire from the pin (288 um
+up the middle channel, 278 um along the spine and 159 um to the tap). At
+about 0.4 ps/um with SLVT clock buffers and double-width, double-spacing
+wires on the trunk and H-tree (an estimate), that is about 290 ps. Inside
+a slice the farthest flop is about 305 um from the tap.
+
+Tap arrivals must agree within 10 ps. Skew across both levels, over the
+flip-flop clock pins of the core domain in the flat design, must stay
+within 120 ps, so a slice's own flops must spread by about 100 ps at
+most.
+
+The SRAM clock pins are clocked at least 50 ps ahead of the slice's flops
+at FF (about 90 ps at SS, since the same buffers are slower there). A
+write-data pin driven by a nearby scan flop then sees the flop's 27 ps
+clock to output at FF plus the 50 ps offset, against the macro's 50 ps
+hold and 8 ps of hold uncertainty, which leaves about 19 ps. The offset is
+taken from the address and write-data paths, which have setup margin, and
+gives the read paths 90 ps at SS. Note that the lower row's clock pins are
+the slice's farthest sinks, about 390 um from the tap, yet must be its
+earliest, so those 13 pins need a branch of their own. The SRAM offset is
+reported apart from the skew figure.
+
+Power
+-----
+
+Each slice has M1 and M2 rails, M5 straps that cross the macros' M4
+stripes, and M6 straps that are its supply pins. The top has its own
+lower grid in the spine, the strip and the channels, M7 straps that reach
+the slices' M6, and an M8 and M9 mesh fed from the bump grid assumed in
+the integration notes.
+
+The static IR drop limit of 3% per rail is shared as 1% inside a slice and
+2% at the top, because a slice's drop adds to that of the top grid that
+feeds it. Of the nominal 0.7 V that is 7 mV and 14 mV. Every SRAM is
+counted at 1.5 mW, so the macros draw 39 mW (56 mA) in each slice and 312
+mW (446 mA) in all. The logic's share comes from the workload's activity
+and has not been measured yet.
+
+Test and power structures
+-------------------------
+
+Every flop except the reset synchronizers is a scan flop. There are 36
+chains, each within one clock domain and on its own top-level port
+(Goldfield-ACL interfaces, section Scan). Chains 4k to 4k+3 pass through
+slice k, 32 to 34 are the top's core chains and 35 its fabric chain. The
+scan ports stand in the RTL, with ``scan_out`` tied to 0. The scan flops
+are swapped in and the chains stitched in layout. With about 11,000 flops
+a slice, a slice chain is about 2,750 flops long (an estimate). The kit's
+scan flop has only an inverted output, so chains invert.
+
+Every clock gate comes through ``acl_clock_gate``, which instantiates
+ICGx1_ASAP7_75t_R with its test enable tied to ``scan_en``. Large banks
+(read registers, the update buffer, class IDs, priorities, valid bits,
+delay lines, stations) are gated by their load enables. The block has one
+supply and no power switching.
+
+Budgets
+-------
+
+Stages
+~~~~~~
+
+Setup is closed at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF.
+A register-to-register stage has 709 - 21 (uncertainty) - 25 (setup) - 65
+(clock to output, SDFHx1 at SS) = 598 ps before derates. With the 5% late
+derate on the data path and about 10 ps of pessimism on the clock paths
+that launch and capture do not share, about (598 - 10) / 1.05 = 560 ps
+remain for logic and wire. The estimates below take 0.45 ps/um for
+buffered wire at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Wire
+     - Logic
+     - Total of 560 ps
+   * - 1 to 2, strip to spine centre
+     - 288 um, 130 ps
+     - epoch, about 30 ps
+     - 160 ps
+   * - 2 to 3 and 11 to 12, spine to station
+     - 278 um, 125 ps
+     - none
+     - 125 ps
+   * - 9 to 10, slice to station
+     - 226 um, 102 ps
+     - 4-to-1 by slice index, about 130 ps
+     - 232 ps
+   * - 10 to 11, station to spine
+     - 278 um, 125 ps
+     - 2-to-1 and key build, about 150 ps
+     - 275 ps
+   * - 16 to 19, tree levels in the band
+     - under 100 um, 45 ps
+     - radix-4 node, about 410 ps
+     - 455 ps
+   * - 19 to 20, band to port strip
+     - up to 220 um, 100 ps
+     - 2-to-1 node, about 325 ps
+     - 425 ps
+   * - 20 to 21, slice to station
+     - 159 um, 72 ps, plus 10 ps in the slice
+     - radix-4 node, about 410 ps
+     - 492 ps
+   * - 21 to 22, station to spine
+     - 278 um, 125 ps
+     - 2-to-1 node, about 325 ps
+     - 450 ps
+   * - 22 to 23, spine to strip
+     - 288 um, 130 ps
+     - none
+     - 130 ps
+
+The path from the stage 4 register to the lower row's address pins is the
+longest slice wire, about 390 um (175 ps), and it also pays the 90 ps SRAM
+clock offset at SS.
+
+Sequencer interface
+~~~~~~~~~~~~~~~~~~~
+
+The specification's interface budget gives the sequencer 461 ps (65%) of
+every 709 ps at each ``seq_`` port, which leaves 248 ps inside the block.
+An input then has 248 - 21 - 25 = 202 ps from the pin to its register, and
+an output 248 - 21 = 227 ps for clock to output (65 ps) and the pin's
+buffer. Both fit only with the registers in the south port strip next to
+their pins.
+
+The 248 ps are counted from the mean clock arrival at those port
+registers (the ``seq_`` delays are set against that arrival), not from
+the ``clk`` pin. The sequencer must therefore be clocked with a matching
+latency at every corner, because an insertion delay of several hundred
+picoseconds would otherwise come out of the 248 ps. The integration notes
+state this requirement.
+
+Slice ports
+~~~~~~~~~~~
+
+The slice's port budgets in functional mode count from the slice's mean
+register clock arrival. Scan ports get 40% of the period, and in shift
+mode every port gets 40% of 4 ns. Every port has a BUFx4_ASAP7_75t_R
+driver and a 5 fF load, as at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup (max)
+     - Hold (min)
+   * - inputs
+     - 400 ps
+     - -20 ps
+   * - outputs
+     - 400 ps
+     - -35 ps
+
+The clock skew between a station and the slice can reach 35 ps at FF
+under OCV, and the hold parts cover it. About 230 ps of clock path on each side is not
+shared at FF (the last H-tree branch and the slice tree against the
+station's delay), and the 5% derate on both gives 0.05 x 460 = 23 ps. The
+station's delay may miss the slices' mean by up to 12 ps more, which makes
+35 ps.
+
+* Inputs, setup. The station's clock up to 35 ps late, its clock to
+  output (65 ps) and the wire to the farthest pin (102 ps), derated, come
+  to about 215 ps, well inside 400 ps. The slice keeps 709 - 21 - 400 =
+  288 ps from the pin to a port register that stands next to it.
+* Inputs, hold. The station's clock may be 35 ps early and its flop's
+  clock to output at FF is at least 15 ps after the early derate (SDFHx1
+  gives about 27 ps), so data can reach the pin 20 ps before the mean
+  arrival. No credit is taken for the wire.
+* Outputs, hold. The station may capture 35 ps late, and neither the wire
+  nor the station's hold time is counted, so the slice must hold its
+  outputs for 35 ps after its mean arrival.
+* Outputs, setup. A slice output must leave by 288 ps and in fact leaves
+  by about 80 ps, straight from its port register. For ``cmp_`` outputs
+  the top needs about 102 + 130 + 25 + 35 = 292 ps, inside the 400 ps. For
+  ``rule_`` outputs the stations' radix-4 merge needs about 72 + 410 +
+  25 + 35 = 542 ps, more than the 400 ps. That path closes only on the
+  slice's real clock to output, which its timing view carries, and flat
+  timing across both levels is its check.
+
+Every slice must close inside these budgets in all eight placements.
+
+Other limits
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Derivation
+   * - Hold buffers
+     - under 7% of cell area
+     - 7% of 6,280 um2 is 440 um2 a slice. The SRAM clock offset keeps
+       the macros' 3,588 inputs a slice out of it, so it mainly pays for
+       scan paths and the port hold budgets.
+   * - Threshold voltage
+     - SLVT at most 28% of cells
+     - 11,200 cells a slice at 40,000. SLVT goes to clock buffers and the
+       critical stages (tree, merges), LVT to flops, RVT where slack
+       allows.
+
+Cell count and SLOTS
+~~~~~~~~~~~~~~~~~~~~
+
+The planned count is about 40,000 cells a slice and 9,000 at the top,
+329,000 in all against the specification's 305,000, which would need about
+37,000 a slice. ``SLOTS`` (slots per table per slice) is set within 64 to
+128 to come nearest 305,000 after the first synthesis. Capacity follows it
+and throughput does not. Note that the present RTL builds 64 and 128 only,
+because ``acl_sram`` picks one of two macros and the rule tree reduces by
+powers of two.
+
+Measured at first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Not yet measured. The synthesized cell counts of ``acl_slice`` and of the
+top logic, and the ``SLOTS`` value chosen from them, are entered here
+after the first synthesis.
