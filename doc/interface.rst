@@ -400,8 +400,10 @@ A fabric reset (``ahb_hresetn`` low):
   is idle again, and GO is ignored until then.
 * After release, the first transfer that is accepted is the one whose
   address phase is at edge E3. Transfers at E1 and E2 are ignored, with
-  OKAY and zero read data. STATUS.BUSY reads 1 at least until E3 even
-  when the core is idle.
+  OKAY and zero read data. From E3, STATUS.BUSY reads 1 until the
+  synchronized acknowledge and busy levels have both been seen low, which
+  takes at least two ``ahb_hclk`` cycles even when the core is idle. A GO
+  in that time is ignored, so you poll BUSY before the first GO.
 
 Neither reset affects the other domain's registers. During a reset
 ``ahb_hreadyout`` stays high and ``ahb_hresp`` low.

@@ -1,0 +1,43 @@
+// Sequencer output register
+module acl_port_out
+  import acl_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+
+  input  logic res_valid,
+  input  logic res_hit,
+  input  logic [RULE_BITS-1:0] res_rule,
+  input  logic pattern_running,
+
+  output logic seq_res_valid,
+  output logic seq_res_hit,
+  output logic [RULE_BITS-1:0] seq_res_rule,
+  output logic seq_bubble_req
+);
+
+  // Register the result, stage 23
+  // Hit and rule take the reset as well as valid, so that all three read
+  // zero from the first edge of a core reset.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seq_res_valid <= 1'b0;
+      seq_res_hit <= 1'b0;
+      seq_res_rule <= '0;
+    end else begin
+      seq_res_valid <= res_valid;
+      seq_res_hit <= res_hit;
+      seq_res_rule <= res_rule;
+    end
+  end
+
+  // Register the bubble request
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seq_bubble_req <= 1'b0;
+    end else begin
+      seq_bubble_req <= pattern_running;
+    end
+  end
+
+endmodule
