@@ -1,0 +1,54 @@
+# Goldfield-ACL build
+
+.DEFAULT_GOAL := place
+
+# Levels that the layout flow builds (the top's own include adds the top),
+# the levels that sign-off judges, and those with a floorplan target check
+LEVELS := acl_slice
+SIGNOFF_LEVELS := acl_slice goldfield_acl
+TARGET_LEVELS := acl_slice
+
+# Sources and flow constraints of each level
+RTL_acl_slice := rtl/acl_pkg.sv rtl/acl_sram.sv rtl/acl_clock_gate.sv $(sort $(wildcard rtl/acl_slice*.sv))
+SDC_acl_slice := constraints/acl_slice_func.sdc
+DONT_USE_acl_slice := DFFASRHQNx1*
+
+include tools/flow.mk
+-include tools/sim.mk
+-include tools/top.mk
+
+# Checks of every level's last stage
+$(foreach level,$(LEVELS),$(eval $(call LEVEL_CHECKS,$(level))))
+
+# The top is built around the slice's views
+ifneq ($(filter goldfield_acl,$(LEVELS)),)
+goldfield_acl-synth: acl_slice-views
+endif
+
+# Sign-off configurations, and the layout that the early checks read: the placed DEF, else the synthesized netlist
+SIGNOFF_DIR ?= signoff
+early_input = $(if $(filter $(1),$(LEVELS)),build/$(1)/$(1)_placed.def,build/synth_$(1)/$(1).v)
+
+.PHONY: synth floorplan place equiv targets signoff ci clean
+synth: $(addsuffix -synth,$(LEVELS))
+floorplan: $(addsuffix -floorplan,$(LEVELS))
+place: $(addsuffix -place,$(LEVELS))
+equiv: $(addsuffix -equiv,$(LEVELS))
+targets: $(addsuffix -targets,$(TARGET_LEVELS))
+
+# Sign-off of every level, one run at a time, on what the flow has built so far
+signoff: place
+	@$(foreach level,$(SIGNOFF_LEVELS),signoff run $(SIGNOFF_DIR)/$(level).toml --out build/signoff/$(level) &&) true
+
+# Continuous integration, one target a level so that make -k runs them all
+sources-%:
+	signoff run $(SIGNOFF_DIR)/$*.toml --only lock,design,bench --out build/signoff/$*.ci
+
+early-%: place
+	signoff run $(SIGNOFF_DIR)/$*.toml -j 8 --early $(call early_input,$*) --out build/signoff/$*.early
+
+ci: $(addprefix sources-,$(SIGNOFF_LEVELS)) $(addsuffix -flow-check,$(LEVELS)) equiv \
+  $(addprefix early-,$(SIGNOFF_LEVELS)) targets
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),build/$(level) build/synth_$(level) build/signoff/$(level) build/signoff/$(level).*)

@@ -1,0 +1,80 @@
+# Match slice layout settings
+
+SLICE_DIR   := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(SLICE_DIR)/../..)
+COMMON_DIR  := $(PROJECT_DIR)/flow/common
+SLOTS       := $(shell sed -n 's/.*int SLOTS = \([0-9]*\);.*/\1/p' $(PROJECT_DIR)/rtl/acl_pkg.sv)
+
+# Design
+export DESIGN_NAME     = acl_slice
+export DESIGN_NICKNAME = acl_slice
+export PLATFORM        = asap7
+export SDC_FILE        = $(PROJECT_DIR)/constraints/acl_slice_func.sdc
+
+# Libraries and corners, setup at SS and hold at SS and FF
+export ASAP7_USE_VT    = LVT RVT SLVT
+export SRAM_MASTER     = fakeram_256x$(SLOTS)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MASTER).lib
+export CORNER          = WC
+export CORNERS         = WC BC
+export WC_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Flops stay LVT and keep a scan twin. The platform sets this list after this
+# file is read, so it is overridden here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* \
+  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+
+# Outline from the measured cell area
+export TARGET_UTILIZATION = 63
+export OUTLINE_FILE       = $(WORK_HOME)/outline.mk
+-include $(OUTLINE_FILE)
+export PRE_FLOORPLAN_TCL  = $(COMMON_DIR)/dont_use.tcl
+export FOOTPRINT_TCL      = $(SLICE_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+
+# SRAM rows. The 8.1 um channel (150 sites) keeps the slice near 275 um wide,
+# as the top's outline assumes; row pieces left in it still take end caps.
+export SRAM_NAME_PATTERN   = u_(src|dst|rule)_sram_([0-9]+)
+export SRAM_UPPER_ROW      = src:0 src:1 src:2 src:3 src:4 src:5 src:6 src:7 rule:0 rule:1 rule:2 rule:3 rule:4
+export SRAM_LOWER_ROW      = dst:0 dst:1 dst:2 dst:3 dst:4 dst:5 dst:6 dst:7 rule:5 rule:6 rule:7 rule:8 rule:9
+export SRAM_CHANNEL        = 8.1
+export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/macros.tcl
+
+# Taps, with rows kept 1.08 um clear of each SRAM
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TAP_DISTANCE      = 25
+export TAPCELL_TCL       = $(SLICE_DIR)/tapcell.tcl
+
+# Power grid. M6 straps stand 21.6 um apart, because M6 is the only
+# horizontal layer over the SRAMs and a 10.8 um pitch crowded it.
+export PDN_TCL           = $(SLICE_DIR)/pdn.tcl
+export GRID_M5_WIDTH     = 0.12
+export GRID_M5_SPACING   = 0.072
+export GRID_M5_PITCH     = 5.4
+export GRID_M5_OFFSET    = 1.2
+export GRID_M6_WIDTH     = 0.288
+export GRID_M6_SPACING   = 0.096
+export GRID_M6_PITCH     = 21.6
+export GRID_M6_OFFSET    = 2.7
+export POST_PDN_TCL      = $(COMMON_DIR)/write_floorplan.tcl
+export FLOORPLAN_OUT_DEF = $(WORK_HOME)/$(DESIGN_NAME)_floorplan.def
+
+# Placement
+export PLACE_DENSITY         = 0.70
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/repair_place.tcl
+export PLACE_MAX_WIRE        = 120
+
+# Scan chains, stitched after global placement
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export SCAN_GROUPS           = clk:0,1,2,3
+export SCAN_BAND             = 5.4
+export SCAN_EXCLUDE          =
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export IO_PLACER_H       = M4
+export IO_PLACER_V       = M5

@@ -1,0 +1,24 @@
+# Slice power grid
+
+# Connect every supply pin
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1 and M2, vertical M5 straps, horizontal M6 straps as the block's pins
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $::env(GRID_M5_WIDTH) -spacing $::env(GRID_M5_SPACING) \
+  -pitch $::env(GRID_M5_PITCH) -offset $::env(GRID_M5_OFFSET)
+add_pdn_stripe -grid core -layer M6 -width $::env(GRID_M6_WIDTH) -spacing $::env(GRID_M6_SPACING) \
+  -pitch $::env(GRID_M6_PITCH) -offset $::env(GRID_M6_OFFSET)
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# SRAM stripes on M4, joined by the M5 straps that cross them
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(SRAM_MASTER) \
+  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+add_pdn_connect -grid sram -layers {M4 M5}

@@ -1,0 +1,3 @@
+# Floorplan DEF for the target check
+
+write_def $::env(FLOORPLAN_OUT_DEF)

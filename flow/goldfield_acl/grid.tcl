@@ -1,0 +1,43 @@
+# Goldfield-ACL power grid
+
+# Connect the supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Define the top grid
+# The M9 straps become the supply pins, which the bumps feed. The rows exist only in the spine, the south strip,
+# the channels and the edge margins, so the rails and the M5 and M6 straps stay there too.
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
+
+# Draw the rails
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+
+# Draw the lower straps
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.35
+
+# Draw the M7 straps
+# They run over the slices and cross every M6 supply pin of each slice.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 5.4
+
+# Draw the M8 and M9 mesh
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 10.8
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 10.8
+
+# Join the layers
+# Vias between M6 and M7 use a cut pitch of 0.078 um, and between M8 and M9 of 0.114 um, because the default
+# via arrays break the cut spacing rules of the kit on those layers.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Join the slices
+# Each slice brings its supplies as M6 straps, and the top's M7 straps drop onto them.
+define_pdn_grid -name slice -macro -cells {acl_slice} -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
