@@ -1,0 +1,66 @@
+# Top level steps
+
+LEVELS += goldfield_acl
+
+# Sources, constraints and kept modules
+# The slice is hardened on its own, so its RTL stays out and its timing view stands in for it. Each unit is
+# synthesized on its own, because a flat netlist left the stations' 4-to-1 rule merge 159 ps short at
+# placement, against 6 ps to spare with the units kept.
+TOP_RTL := $(filter-out rtl/acl_slice%.sv rtl/acl_sram.sv,\
+  $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/goldfield_acl.json"))["files"]))'))
+TOP_SDC := constraints/goldfield_acl_func.sdc
+TOP_KEEP := acl_port_in acl_port_out acl_spine acl_station acl_executor acl_ahb_regs acl_reset_sync
+TOP_THREADS ?= 4
+TOP_DIR := $(BUILD_DIR)/goldfield_acl
+TOP_SYNTH := $(TOP_DIR)/synth
+TOP_DEF := $(TOP_DIR)/goldfield_acl_placed.def
+TOP_SIGNOFF ?= signoff/goldfield_acl.toml
+
+# Slice views from the slice flow
+SLICE_VIEWS ?= $(BUILD_DIR)/acl_slice/views
+SLICE_LEF ?= $(SLICE_VIEWS)/acl_slice.lef
+SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/acl_slice_slow.lib
+SLICE_LIB_FAST ?= $(SLICE_VIEWS)/acl_slice_fast.lib
+
+# The kit's SS libraries, then the slice's view in place of the SRAM
+TOP_SYNTH_LIBS = $(filter-out %/fakeram_256x$(SLOTS).lib,$(SYNTH_LIBS)) $(SLICE_LIB_SLOW)
+
+# The stock flow at four threads, with the slice's views
+# High effort took the worst path outside the slice chains from -52 to -5 ps at placement, for 4 s more.
+TOP_ORFS = $(call ORFS,goldfield_acl) NUM_CORES=$(TOP_THREADS) PNR_EFFORT=high SLICE_LEF=$(SLICE_LEF) \
+  SLICE_LIB_SLOW=$(SLICE_LIB_SLOW) SLICE_LIB_FAST=$(SLICE_LIB_FAST)
+TOP_RESULTS = $(call RESULTS,goldfield_acl)
+
+goldfield_acl-synth:
+	@mkdir -p $(TOP_SYNTH)
+	@$(STAGE_RUN) goldfield_acl-synth $(TOP_SYNTH)/stamp $(TOP_SYNTH)/goldfield_acl.v \
+	  -- $(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(SLICE_LIB_SLOW) -- \
+	  bash -o pipefail -c 'SYNTH_TOP=goldfield_acl SYNTH_OUT=$(TOP_SYNTH) SYNTH_THREADS=$(TOP_THREADS) \
+	    SYNTH_LIBS="$(TOP_SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	    SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_KEEP="$(TOP_KEEP)" \
+	    $(SYNTH_EXE) tools/synth.tcl 2>&1 | tee $(TOP_SYNTH)/synth.log'
+	@grep -E "FLOW-040|FLOW-044" $(TOP_SYNTH)/synth.log || true
+
+goldfield_acl-floorplan: goldfield_acl-synth
+	@$(STAGE_RUN) goldfield_acl-floorplan $(TOP_DIR)/floorplan.stamp $(TOP_RESULTS)/2_floorplan.odb \
+	  -- $(TOP_SYNTH)/goldfield_acl.v $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
+	     $(wildcard flow/goldfield_acl/*) $(wildcard flow/common/*) -- \
+	  bash -o pipefail -c 'mkdir -p $(TOP_RESULTS) && \
+	    cp $(TOP_SYNTH)/goldfield_acl.v $(TOP_RESULTS)/1_2_yosys.v && \
+	    cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc && \
+	    $(TOP_ORFS) do-1_synth && \
+	    $(TOP_ORFS) do-floorplan'
+
+goldfield_acl-place: goldfield_acl-floorplan
+	@$(STAGE_RUN) goldfield_acl-place $(TOP_DIR)/place.stamp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_DEF) \
+	  -- $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(wildcard flow/goldfield_acl/*) -- \
+	  bash -o pipefail -c '$(TOP_ORFS) do-place && \
+	    $(TOP_ORFS) do-3_6_place_repair_timing && \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/goldfield_acl/placed.tcl RUN_LOG_NAME_STEM=3_9_placed \
+	      PLACED_DEF=$(TOP_DEF)'
+
+# Constraints and taps before routing
+goldfield_acl-early: goldfield_acl-place
+	signoff run $(TOP_SIGNOFF) -j $(TOP_THREADS) --early $(TOP_DEF) --out $(BUILD_DIR)/signoff/goldfield_acl.early
+
+.PHONY: goldfield_acl-synth goldfield_acl-floorplan goldfield_acl-place goldfield_acl-early
