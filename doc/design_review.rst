@@ -34,7 +34,8 @@ are named by what they need, and none of those has been run yet.
        strip in one cycle miss by about 60 ps after uncertainty and OCV.
      - serious
      - The 2-to-1 merge runs at the spine centre as stage 22, and the
-       strip register (stage 23) has no logic. Latency becomes 23.
+       strip register (stage 23) has no logic. Latency becomes 23 (24
+       after R16).
      - flat timing across both levels (not yet run)
    * - R3
      - Insertion delay had no split. About 290 to 390 ps to the farthest
@@ -98,12 +99,13 @@ are named by what they need, and none of those has been run yet.
        lookup at stage 20 and ``seq_res_valid`` rises for it.
      - moderate
      - ``seq_res_valid`` comes from the top's own valid and epoch record,
-       stages 2 to 23.
+       stages 2 to 24.
      - core_reset, with a one-cycle reset in mid-traffic
    * - R11
      - 22 register stages were counted as a latency of 21 cycles.
      - moderate
-     - Latency is counted port to port, 23 cycles with R2.
+     - Latency is counted port to port, 23 cycles with R2 and 24 with
+       R16.
      - the bench figure ``latency_cycles``, which every run prints
    * - R12
      - The drain ended at stage 16, but the rule tree works on priorities
@@ -136,6 +138,17 @@ are named by what they need, and none of those has been run yet.
      - ``ack`` and ``busy`` are held for at least 16 core cycles after the
        reset synchronizer releases.
      - handshake, core_reset
+   * - R16
+     - The first top placement with the slice's own timing view: the
+       path from the ``rule_priority`` pin of ``u_slice_7`` through the
+       east station's 4-to-1 merge arrives at 760 ps against 657 ps
+       required (-103 ps). The slice's clock to output was 228 ps with the
+       wire's load, and the merge's compare about 390 ps.
+     - serious
+     - The stations register the slice winners as they arrive (stage 21)
+       and merge in the next stage, which uses one of the two spare
+       cycles. Latency becomes 24 against the limit of 25.
+     - placed top timing at SS, and the bench figure ``latency_cycles``
 
 The random run (three seeds) mixes all of these cases, and the workload
 run measures throughput.

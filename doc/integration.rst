@@ -143,14 +143,15 @@ Power
 The block has one supply pair (VDD, VSS) at a nominal 0.7 V and no power
 switching. Its M8 and M9 mesh is meant to be fed from bumps above it.
 
-For the static IR-drop analysis the block assumes M9 bumps on a regular
-50 um pitch for each rail over the whole die. VDD bumps sit at
-(25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um, for i
-from 0 to 21 and j from 0 to 10, which gives 242 bumps a rail. Each bump
-is taken as an ideal source at the nominal voltage. This grid is an
-assumption for the drop analysis only. If your bump map differs, the
-top's 2% share of the 3% limit must be checked again with it. The SRAMs
-alone draw 446 mA (208 at 1.5 mW), about 1.8 mA a bump.
+For the static IR-drop analysis the block assumes M9 bumps in a
+staggered array at a 43.2 um pitch for each rail, centred on the M9
+straps. VDD bumps sit at (10.8 + 43.2i, 21.6 + 43.2j) um and VSS bumps at
+(43.2 + 43.2i, 43.2 + 43.2j) um, over the whole die. Each bump is taken
+as an ideal source at the nominal voltage, fed into its strap at three
+points under a 16 um pad. This grid is an assumption for the drop
+analysis only. If your bump map differs, the top's 2% share of the 3%
+limit must be checked again with it. The SRAMs alone draw 446 mA (208
+at 1.5 mW), about 1.4 mA for each of the 324 VDD bumps.
 
 Hand-off views
 --------------

@@ -2,7 +2,7 @@ Goldfield-ACL interfaces
 ========================
 
 Goldfield-ACL takes one parsed IPv6 header per ``clk`` cycle from the
-sequencer and returns the winning ACL rule 23 cycles later. Software
+sequencer and returns the winning ACL rule 24 cycles later. Software
 loads the tables through AHB-Lite registers on ``ahb_hclk``. Table
 writes run in the core and use only the bubbles that the sequencer
 grants. This document gives what you see at the ports and registers,
@@ -98,7 +98,7 @@ Sequencer interface
    * - ``seq_res_valid``
      - out
      - 1
-     - A result is on the port, 23 cycles after its header.
+     - A result is on the port, 24 cycles after its header.
    * - ``seq_res_hit``
      - out
      - 1
@@ -117,10 +117,10 @@ Lookups
 ~~~~~~~
 
 A header that is on the port in cycle 0, and so is sampled at the edge
-that ends cycle 0, has its result on the port in cycle 23, with
+that ends cycle 0, has its result on the port in cycle 24, with
 ``seq_res_valid`` high. The sequencer samples it at the edge that ends
-cycle 23. Results leave in the order of their headers, one per header, with no
-stall and no back-pressure. The latency is 23 cycles for every lookup,
+cycle 24. Results leave in the order of their headers, one per header, with no
+stall and no back-pressure. The latency is 24 cycles for every lookup,
 whatever the tables hold or the update engine does.
 
 A lookup runs in two passes:
@@ -284,7 +284,7 @@ Every register resets to zero on ``ahb_hresetn`` unless stated.
      - INFO
      - R
      - bits 7:0 slots per slice per table (128), 15:8 slices (8), 23:16
-       latency in cycles (23). Constant.
+       latency in cycles (24). Constant.
 
 Unused bits read as zero. A compression table uses bits 63:0 of the
 value and mask, and the rule table bits 79:0 in the key's layout.

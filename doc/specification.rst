@@ -4,7 +4,7 @@ Goldfield-ACL specification
 Goldfield-ACL is the ACL front end of one ingress pipeline. It takes one
 parsed IPv6 header per core cycle (709 ps, 1.41 GHz), compresses the
 source and destination prefixes to class IDs, builds a rule key from the
-classes and the header fields, and returns the winning ACL rule 23 cycles
+classes and the header fields, and returns the winning ACL rule 24 cycles
 later. The lookup pipeline never stalls. Table writes use only the
 bubbles that the sequencer grants. The block is built in ASAP7 as eight
 identical match slices (``acl_slice``, placed as ``u_slice_0`` to
@@ -70,9 +70,12 @@ Pipeline
 
 Each row is one register stage. A header that is on the port in cycle 0
 is loaded into stage 1 at the end of that cycle and its result is on the
-port in cycle 23. The latency is therefore 23 cycles against the
-specification's 25, and the two spare cycles are kept for timing fixes
-found at placement.
+port in cycle 24. The latency is therefore 24 cycles against the
+specification's 25. The plan had 23 stages and kept two spare cycles for
+timing fixes found at placement. One of them went to stage 21, after the
+first top placement with the slice's own timing view missed the period by
+103 ps on the path from the farthest slice pin through the stations'
+4-to-1 rule merge.
 
 .. list-table::
    :header-rows: 1
@@ -136,11 +139,14 @@ found at placement.
      - last 2-to-1 node, ``rule_`` output register
    * - 21
      - top, quarter stations
-     - 4-to-1 merge
+     - slice winners registered, no logic
    * - 22
+     - top, quarter stations
+     - 4-to-1 merge
+   * - 23
      - top, spine centre
      - 2-to-1 merge
-   * - 23
+   * - 24
      - top, south port strip
      - result output register, no logic
 
@@ -197,13 +203,20 @@ Table updates and epochs
 You write a command into the AHB registers and set GO (Goldfield-ACL
 interfaces, section Commands). The command crosses to the core through
 the handshake described under Clocks, resets and crossings. The core's
-command executor sits at the west end of the spine. It copies the command
-into its own register on the cycle it accepts the request, sends it on the
+command executor sits beside the spine centre, next to the epoch control
+and lookup record that it reads every cycle. It copies the command into
+its own register on the cycle it accepts the request, sends it on the
 in-order update bus and waits until all eight slices have answered with
 ``upd_done`` before it takes the next one. The update bus and the done
 responses are registered in the spine and at the quarter stations, so
-that the executor at the west end reaches the east slices within the
-slice input budget. ``seq_bubble_req`` is high while a WRITE_PATTERN runs.
+that the bus reaches every slice within the slice input budget. The AHB
+block stays at the west end, so only the handshake levels and the
+command register cross the west half of the spine, and those are
+asynchronous to the core anyway.
+
+The plan put the executor at the west end with the AHB block. A trial
+placement there missed timing by 814 ps on its one-cycle paths to the
+record at the spine centre, which is why it moved. ``seq_bubble_req`` is high while a WRITE_PATTERN runs.
 
 Every slot has two valid bits, one for each epoch. A lookup takes the
 current epoch at stage 2 and uses it in both passes, so a class remap and
@@ -214,8 +227,8 @@ are changed by SET_VALID, CLEAR_VALID and COPY_VALID. WRITE_PATTERN and
 WRITE_ATTR are refused for a slot that is valid in either epoch, and a
 refused command changes nothing.
 
-The top keeps the valid bit and epoch of every lookup from stage 2 to
-stage 23. ``seq_res_valid`` comes from this record and not from the
+The top keeps the valid bit of every lookup from stage 2 to stage 24,
+and its epoch up to stage 20. ``seq_res_valid`` comes from this record and not from the
 slices, and the record tells the executor when the shadow epoch has
 drained. SET_VALID, CLEAR_VALID and COPY_VALID wait until no lookup of the
 shadow epoch is left in stages 2 to 20, which takes at most 19 cycles
@@ -394,10 +407,10 @@ The die is 1,101.44 x 563.92 um, 1.95 to 1.
    * - Spine
      - 1,101.44 x 40
      - stations, key builder, epoch control and record, delay line,
-       H-tree, and at the west end the AHB block and command executor
+       H-tree and command executor, and at the west end the AHB block
    * - South port strip
      - 1,101.44 x 12, used near the centre
-     - sequencer port registers (stages 1 and 23), the ``clk`` pin
+     - sequencer port registers (stages 1 and 24), the ``clk`` pin
    * - Middle channel
      - 12 x 255.96
      - header and result trunk between the strip and the spine
@@ -547,13 +560,17 @@ buffered wire at SS.
      - 425 ps
    * - 20 to 21, slice to station
      - 159 um, 72 ps, plus 10 ps in the slice
+     - none
+     - 82 ps
+   * - 21 to 22, inside a station
+     - under 50 um, 25 ps
      - radix-4 node, about 410 ps
-     - 492 ps
-   * - 21 to 22, station to spine
+     - 435 ps
+   * - 22 to 23, station to spine
      - 278 um, 125 ps
      - 2-to-1 node, about 325 ps
      - 450 ps
-   * - 22 to 23, spine to strip
+   * - 23 to 24, spine to strip
      - 288 um, 130 ps
      - none
      - 130 ps
@@ -620,11 +637,9 @@ station's delay may miss the slices' mean by up to 12 ps more, which makes
   outputs for 35 ps after its mean arrival.
 * Outputs, setup. A slice output must leave by 288 ps and in fact leaves
   by about 80 ps, straight from its port register. For ``cmp_`` outputs
-  the top needs about 102 + 130 + 25 + 35 = 292 ps, inside the 400 ps. For
-  ``rule_`` outputs the stations' radix-4 merge needs about 72 + 410 +
-  25 + 35 = 542 ps, more than the 400 ps. That path closes only on the
-  slice's real clock to output, which its timing view carries, and flat
-  timing across both levels is its check.
+  the top needs about 102 + 130 + 25 + 35 = 292 ps, inside the 400 ps.
+  ``rule_`` outputs go straight into the stations' stage 21 registers, so
+  the top needs only the wire, about 102 + 25 + 35 = 162 ps.
 
 Every slice must close inside these budgets in all eight placements.
 

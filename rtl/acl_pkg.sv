@@ -58,6 +58,6 @@ package acl_pkg;
   localparam logic [11:0] REG_INFO = 12'h030;
 
   // pipeline depth, header port to result port
-  localparam int LATENCY = 23;
+  localparam int LATENCY = 24;
 
 endpackage

@@ -16,7 +16,7 @@ module acl_port_out
   output logic seq_bubble_req
 );
 
-  // Register the result, stage 23
+  // Register the result, stage 24
   // Hit and rule take the reset as well as valid, so that all three read
   // zero from the first edge of a core reset.
   always_ff @(posedge clk) begin

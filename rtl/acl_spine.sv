@@ -41,7 +41,7 @@ module acl_spine
   output logic rule_epoch,
   output logic [KEY_BITS-1:0] rule_key,
 
-  // stage 21 rule results
+  // stage 22 rule results
   input  logic west_rule_hit,
   input  logic [PRIORITY_BITS-1:0] west_rule_priority,
   input  logic [LOCAL_BITS-1:0] west_rule_slice,
@@ -51,7 +51,7 @@ module acl_spine
   input  logic [LOCAL_BITS-1:0] east_rule_slice,
   input  logic [SLOT_BITS-1:0] east_rule_slot,
 
-  // stage 22 result
+  // stage 23 result
   output logic res_valid,
   output logic res_hit,
   output logic [RULE_BITS-1:0] res_rule,
@@ -94,7 +94,7 @@ module acl_spine
 
   // Lookup record, indexed by stage
   // Bubbles are read up to stage 11 and epochs up to stage 20, so those
-  // records stop there. The valid record runs on to the port at stage 23.
+  // records stop there. The valid record runs on to the port at stage 24.
   logic [LATENCY-1:2] record_valid;
   logic [11:2] record_bubble;
   logic [20:2] record_epoch;
@@ -137,7 +137,7 @@ module acl_spine
   assign rule_valid = record_valid[11];
   assign rule_bubble = record_bubble[11];
   assign rule_epoch = record_epoch[11];
-  assign res_valid = record_valid[22];
+  assign res_valid = record_valid[23];
 
   // Flip the epoch at stage 2
   always_ff @(posedge clk) begin
@@ -232,7 +232,7 @@ module acl_spine
     rule_key <= {src_class, dst_class, side_fields[10]};
   end
 
-  // Stage 22 rule merge, west wins ties
+  // Stage 23 rule merge, west wins ties
   logic west_wins;
   logic [RULE_BITS-1:0] west_rule;
   logic [RULE_BITS-1:0] east_rule;
@@ -242,8 +242,8 @@ module acl_spine
   assign east_rule = {1'b1, east_rule_slice, east_rule_slot};
 
   always_ff @(posedge clk) begin
-    res_hit <= record_valid[21] & (west_rule_hit | east_rule_hit);
-    if (!record_valid[21]) begin
+    res_hit <= record_valid[22] & (west_rule_hit | east_rule_hit);
+    if (!record_valid[22]) begin
       res_rule <= '0;
     end else if (west_wins) begin
       res_rule <= west_rule;

@@ -55,7 +55,7 @@ module acl_station
   input  logic [PORTS-1:0][PRIORITY_BITS-1:0] slice_rule_priority,
   input  logic [PORTS-1:0][SLOT_BITS-1:0] slice_rule_slot,
 
-  // stage 21 merged winner
+  // stage 22 merged winner
   output logic rule_hit,
   output logic [PRIORITY_BITS-1:0] rule_priority,
   output logic [LOCAL_BITS-1:0] rule_slice,
@@ -181,7 +181,40 @@ module acl_station
     rule_key <= rule_key_in;
   end
 
-  // Stage 21 rule merge
+  // Stage 21 slice winners
+  // The winners are registered as they arrive, because the wire from the
+  // farthest slice pin and the 4-to-1 compare together missed the period by
+  // 103 ps at placement.
+  logic [PORTS-1:0] arrived_hit;
+  logic [PORTS-1:0][PRIORITY_BITS-1:0] arrived_priority;
+  logic [PORTS-1:0][SLOT_BITS-1:0] arrived_slot;
+  logic [PORTS-1:0] arrived_clk;
+
+  always_ff @(posedge clk) begin
+    arrived_hit <= slice_rule_hit;
+  end
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_arrived
+    acl_clock_gate u_gate_arrived (
+      .clk(clk),
+      .enable(slice_rule_hit[port]),
+      .test_enable(scan_en),
+      .gated_clock(arrived_clk[port])
+    );
+
+    logic [PRIORITY_BITS-1:0] priority_held;
+    logic [SLOT_BITS-1:0] slot_held;
+
+    always_ff @(posedge arrived_clk[port]) begin
+      priority_held <= slice_rule_priority[port];
+      slot_held <= slice_rule_slot[port];
+    end
+
+    assign arrived_priority[port] = priority_held;
+    assign arrived_slot[port] = slot_held;
+  end
+
+  // Stage 22 rule merge
   // Every pair is compared at once and the winner then selected, as in a
   // radix-4 node of the slice tree. Candidates are ordered by hit, then
   // priority, then slice, so a miss never wins over a hit.
@@ -195,9 +228,9 @@ module acl_station
     beats = '0;
     for (int first = 0; first < PORTS; first++) begin
       for (int second = first + 1; second < PORTS; second++) begin
-        beats[first][second] = slice_rule_hit[first]
-                             & (~slice_rule_hit[second]
-                                | (slice_rule_priority[first] <= slice_rule_priority[second]));
+        beats[first][second] = arrived_hit[first]
+                             & (~arrived_hit[second]
+                                | (arrived_priority[first] <= arrived_priority[second]));
         beats[second][first] = ~beats[first][second];
       end
     end
@@ -205,7 +238,7 @@ module acl_station
 
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      winner[port] = slice_rule_hit[port];
+      winner[port] = arrived_hit[port];
       for (int other = 0; other < PORTS; other++) begin
         if (other != port) begin
           winner[port] = winner[port] & beats[port][other];
@@ -219,14 +252,14 @@ module acl_station
     slice_next = '0;
     slot_next = '0;
     for (int port = 0; port < PORTS; port++) begin
-      priority_next = priority_next | ({PRIORITY_BITS{winner[port]}} & slice_rule_priority[port]);
+      priority_next = priority_next | ({PRIORITY_BITS{winner[port]}} & arrived_priority[port]);
       slice_next = slice_next | ({LOCAL_BITS{winner[port]}} & LOCAL_BITS'(port));
-      slot_next = slot_next | ({SLOT_BITS{winner[port]}} & slice_rule_slot[port]);
+      slot_next = slot_next | ({SLOT_BITS{winner[port]}} & arrived_slot[port]);
     end
   end
 
   always_ff @(posedge clk) begin
-    rule_hit <= |slice_rule_hit;
+    rule_hit <= |arrived_hit;
     rule_priority <= priority_next;
     rule_slice <= slice_next;
     rule_slot <= slot_next;

@@ -226,7 +226,7 @@ module goldfield_acl
     .exec_upd_refused(exec_upd_refused)
   );
 
-  // Stage 23 result
+  // Stage 24 result
   acl_port_out u_port_out (
     .clk(clk),
     .rst(core_rst),
