@@ -8,7 +8,9 @@ TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
 
 # Constraints
+# The stock flow unsets SDC_FILE in later stages, so hooks that read the file again take LEVEL_SDC.
 export SDC_FILE = $(PROJECT_DIR)/constraints/goldfield_acl_func.sdc
+export LEVEL_SDC = $(SDC_FILE)
 
 # Slice views
 # The slice abstract and its timing views come from the slice flow, one view for each corner.
@@ -39,11 +41,16 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 
 # Scan
-# Flops become scan flops after the floorplan and are stitched by location after global placement.
-# The reset synchronizers stay plain flops.
-export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+# Flops become scan flops after the floorplan and are stitched by location after global placement, with
+# pipeline flops beside the scan ports, and scan_en gets a tree of its own. The reset synchronizers stay plain
+# flops.
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
 export SCAN_EXCLUDE = u_reset_sync_*
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export SCAN_PIPE_SPACING = 350
+export SCAN_CHAIN_REPORT = $(WORK_HOME)/scan_chains.txt
+export SCAN_EN_PITCH = 150
+export SCAN_EN_GROUP = 24
 
 # Power grid
 export PDN_TCL = $(TOP_FLOW_DIR)/grid.tcl
@@ -53,5 +60,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
+# Setup is repaired right after detailed placement, so that 3_place.odb, which the clock tree step reads,
+# holds the repaired netlist.
 export PLACE_DENSITY = 0.45
 export TNS_END_PERCENT = 100
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/repair_place.tcl
+export PLACE_MAX_WIRE = 300

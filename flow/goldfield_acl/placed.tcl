@@ -1,12 +1,8 @@
 # Placed top report
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_6_place_repair_timing.odb 3_place.sdc
+load_design 3_place.odb 3_place.sdc
 estimate_parasitics -placement
-
-# Write the placed DEF
-write_def $::env(PLACED_DEF)
-puts "placed: wrote $::env(PLACED_DEF)"
 
 # Report the design
 report_design_area
@@ -30,9 +26,23 @@ foreach corner {slow fast} {
 report_tns
 report_wns
 
-# Report the worst paths outside the scan feed-through
-# Slice chains pass the top from scan_in to the slice and from the slice to scan_out with no register of the
-# top between them, so those paths are reported apart.
+# Report the scan paths of each chain
+# Paths from the chain's scan_in port and input pipeline flops, and into its output pipeline flops and scan_out
+# port, at the slow corner.
+for {set chain 0} {$chain < 36} {incr chain} {
+    set into [concat [get_ports "scan_in\[$chain\]"] [get_pins -quiet "scan_in_pipe_${chain}_*/CLK"]]
+    set toward [concat [get_ports "scan_out\[$chain\]"] [get_pins -quiet "scan_out_pipe_${chain}_*/D"]]
+    set line "placed: chain $chain"
+    foreach {label direction pins} [list from -from $into to -to $toward] {
+        set path [lindex [find_timing_paths $direction $pins -path_delay max -corner slow -sort_by_slack] 0]
+        append line " $label [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]"
+    }
+    puts "$line ps"
+}
+
+# Report the worst paths outside the scan paths
+# Slice chains pass the top from scan_in to the slice and from the slice through the pipeline flops to scan_out,
+# so those paths are reported apart.
 set shown 0
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
     set from [get_full_name [get_property $path startpoint]]
