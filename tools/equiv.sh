@@ -47,6 +47,30 @@ if not ports or not declared:
 open(sys.argv[2], "w").write(text)
 PY
 
+# Scan inputs of the hardened blocks cut to 0 on both sides, because the layout puts pipeline flops before them
+for block in ${EQUIV_BOXES:-}; do
+  python3 - "$block" "$work/in/ref.v" "$work/in/net.v" <<'PY'
+import re
+import sys
+
+block = sys.argv[1]
+boxes = open(sys.argv[2] + ".boxes").read()
+body = re.search(r"module\s+%s\b.*?endmodule" % re.escape(block), boxes, re.S)
+width = re.search(r"input\s+\[(\d+):(\d+)\]\s+scan_in\s*;", body.group(0)) if body else None
+if not width:
+    sys.exit("equiv: %s has no scan_in bus among the boxes" % block)
+zero = "%d'b0" % (int(width.group(1)) - int(width.group(2)) + 1)
+for name in sys.argv[2:]:
+    text = open(name).read()
+    pattern = re.compile(r"(\b%s\s+\\?[\w.\[\]$]+\s*\((?:(?!;).)*?\.scan_in\s*\()((?:[^()]|\([^()]*\))*)(\))" % re.escape(block), re.S)
+    text, cut = pattern.subn(lambda match: match.group(1) + zero + match.group(3), text)
+    if not cut:
+        sys.exit("equiv: no %s instance with scan_in in %s" % (block, name))
+    print("equiv: cut scan_in of %d %s instances in %s" % (cut, block, name))
+    open(name, "w").write(text)
+PY
+done
+
 # Job: the shift enable held low, one clock, registers compared one to one
 liberty=$(printf "'%s', " $SYNTH_LIBS)
 cat > "$work/job.yaml" <<JOB
@@ -59,7 +83,8 @@ liberty_files: [${liberty%, }]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk']
+clock: [$(printf "'%s', " ${EQUIV_CLOCKS:-clk} | sed 's/, $//')]
+$([ $(echo ${EQUIV_CLOCKS:-clk} | wc -w) -gt 1 ] && echo "control_rule: off")
 constants: {scan_en: 0}
 hints: ['in/st']
 threads: ${EQUIV_THREADS:-8}

@@ -14,6 +14,7 @@ TOP_THREADS ?= 4
 TOP_DIR := $(BUILD_DIR)/goldfield_acl
 TOP_SYNTH := $(TOP_DIR)/synth
 TOP_DEF := $(TOP_DIR)/goldfield_acl_placed.def
+TOP_NETLIST := $(TOP_DIR)/goldfield_acl_placed.v
 TOP_SIGNOFF ?= signoff/goldfield_acl.toml
 
 # Slice views from the slice flow
@@ -23,7 +24,24 @@ SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/acl_slice_slow.lib
 SLICE_LIB_FAST ?= $(SLICE_VIEWS)/acl_slice_fast.lib
 
 # The kit's SS libraries, then the slice's view in place of the SRAM
-TOP_SYNTH_LIBS = $(filter-out %/fakeram_256x$(SLOTS).lib,$(SYNTH_LIBS)) $(SLICE_LIB_SLOW)
+TOP_SYNTH_LIBS := $(filter-out %/fakeram_256x$(SLOTS).lib,$(SYNTH_LIBS)) $(SLICE_LIB_SLOW)
+
+# Level checks
+# The equivalence check reads the top's RTL with the slice as a black box of the slice's own ports, written from
+# its RTL, because the check's libraries are those of the slice level. Both clocks are listed, and the slices'
+# scan inputs are cut on both sides, because the layout puts pipeline flops in front of them.
+TOP_BOX := $(TOP_DIR)/acl_slice_box.sv
+RTL_goldfield_acl := $(TOP_RTL) $(TOP_BOX)
+SYNTH_DIR_goldfield_acl := $(TOP_SYNTH)
+goldfield_acl-equiv: private export EQUIV_CLOCKS := clk ahb_hclk
+goldfield_acl-equiv: private export EQUIV_BOXES := acl_slice
+goldfield_acl-equiv: $(TOP_BOX)
+
+$(TOP_BOX): rtl/acl_slice.sv
+	@mkdir -p $(@D)
+	@{ echo "// Match slice as a black box"; echo "(* blackbox *)"; sed -n '/^module acl_slice/,/^);/p' $<; \
+	  echo "endmodule"; } > $@
+	@grep -q "^);" $@ || { echo "top: no port list of acl_slice in $<" >&2; rm -f $@; exit 1; }
 
 # The stock flow at four threads, with the slice's views
 # High effort took the worst path outside the slice chains from -52 to -5 ps at placement, for 4 s more.
@@ -52,12 +70,14 @@ goldfield_acl-floorplan: goldfield_acl-synth
 	    $(TOP_ORFS) do-floorplan'
 
 goldfield_acl-place: goldfield_acl-floorplan
-	@$(STAGE_RUN) goldfield_acl-place $(TOP_DIR)/place.stamp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_DEF) \
-	  -- $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(wildcard flow/goldfield_acl/*) -- \
+	@$(STAGE_RUN) goldfield_acl-place $(TOP_DIR)/place.stamp $(TOP_RESULTS)/3_place.odb $(TOP_DEF) $(TOP_NETLIST) \
+	  $(TOP_DIR)/scan_chains.txt \
+	  -- $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(wildcard flow/goldfield_acl/*) \
+	     $(PLACE_HOOKS) -- \
 	  bash -o pipefail -c '$(TOP_ORFS) do-place && \
-	    $(TOP_ORFS) do-3_6_place_repair_timing && \
-	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/goldfield_acl/placed.tcl RUN_LOG_NAME_STEM=3_9_placed \
-	      PLACED_DEF=$(TOP_DEF)'
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_9_report \
+	      PLACED_DEF=$(TOP_DEF) PLACED_NETLIST=$(TOP_NETLIST) && \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/goldfield_acl/placed.tcl RUN_LOG_NAME_STEM=3_9_placed'
 
 # Constraints and taps before routing
 goldfield_acl-early: goldfield_acl-place
