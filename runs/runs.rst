@@ -1,0 +1,99 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack is at the SS corner
+with 5% OCV and the specification's uncertainty, hold at FF. Before the
+clock tree, clocks are ideal, so hold figures there are only a guide.
+Each run's record, where it has one, is named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - slice-place-1
+     - 3ad0861
+     - acl_slice
+     - placement
+     - +41.3
+     - 0
+     - -18.1
+     - n/a
+     - n/a
+     - 36,802
+     - slice_place_1.rst
+   * - slice-grt-trial
+     - 3ad0861
+     - acl_slice
+     - global route (trial)
+     - -18.8
+     - not kept
+     - not kept
+     - 2,420
+     - n/a
+     - 36,802
+     - slice_place_1.rst
+   * - top-place-1
+     - before 3ad0861
+     - goldfield_acl
+     - placement, slice budget model
+     - -444.9 (+5.7 outside scan)
+     - -14,672
+     - +3.3
+     - n/a
+     - n/a
+     - 12,191
+     - top_place_rule_merge.rst
+   * - top-place-2
+     - 3ad0861
+     - goldfield_acl
+     - placement, slice views
+     - -401.3 (-103.0 outside scan)
+     - -13,681
+     - +4.2
+     - n/a
+     - n/a
+     - 14,011
+     - top_place_rule_merge.rst
+   * - top-place-3
+     - 8018020
+     - goldfield_acl
+     - placement
+     - -483.2 (-96.9 outside scan)
+     - -12,653
+     - +3.6
+     - n/a
+     - n/a
+     - 14,088
+     - top_place_scan.rst
+   * - top-place-4
+     - 8018020 and the crossing bound
+     - goldfield_acl
+     - placement
+     - -433.2 (-60.6 outside scan)
+     - -12,219
+     - +3.5
+     - n/a
+     - n/a
+     - 14,167
+     - top_place_scan.rst
+   * - top-place-5
+     - 73ccdd4
+     - goldfield_acl
+     - placement
+     - +71.9
+     - 0
+     - -7.1
+     - n/a
+     - n/a
+     - 15,621
+     - top_place_scan.rst
