@@ -1,6 +1,44 @@
-# Match slice, tested where it stands in the top
+# Match slice
 include = "signoff/acl_slice.limits.toml"
 design = "designs/acl_slice.json"
+
+# Layout of the last stage that the flow has built
+[files]
+synth = "build/synth_acl_slice/acl_slice.v"
+def = "build/acl_slice/acl_slice_placed.def"
+
+# Modes, each with its own constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/acl_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acl_slice_shift.sdc"]
+
+# Port budgets of the slice, derived in the specification (Budgets, Slice ports)
+[[timing.port]]
+name = ["rst", "cmp_*", "rule_*", "upd_*"]
+modes = ["func"]
+input_ns = [-0.020, 0.400]
+output_ns = [-0.035, 0.400]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
 
 # Chunk SRAM, simulated with the replace-write model
 [[macro]]

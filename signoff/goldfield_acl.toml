@@ -2,6 +2,26 @@
 include = "signoff/goldfield_acl.limits.toml"
 design = "designs/goldfield_acl.json"
 
+# Layout of the last stage that the flow has built
+[files]
+synth = "build/goldfield_acl/synth/goldfield_acl.v"
+def = "build/goldfield_acl/goldfield_acl_placed.def"
+
+# Modes, each with its own constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/goldfield_acl_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/goldfield_acl_shift.sdc"]
+
+# Hardened slice, with its views from the slice flow
+[[macro]]
+name = "acl_slice"
+lef = "build/acl_slice/views/acl_slice.lef"
+lib = { slow = "build/acl_slice/views/acl_slice_slow.lib", fast = "build/acl_slice/views/acl_slice_fast.lib" }
+
 # Chunk SRAM, simulated with the replace-write model
 [[macro]]
 name = "fakeram_256x128"
@@ -13,3 +33,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted in layout, and the functional runs keep scan off"
+
+# Command handshake between the fabric and core clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.req"]
+reason = "request level of the command handshake, taken by two flops in the executor"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_executor.ack", "u_executor.busy"]
+reason = "acknowledge and busy levels of the command handshake, taken by two flops in the AHB block"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.command_op", "u_ahb_regs.command_table", "u_ahb_regs.command_slice", "u_ahb_regs.command_slot", "u_ahb_regs.command_attr", "u_ahb_regs.command_value", "u_ahb_regs.command_mask"]
+reason = "fabric command register, loaded only at an accepted GO and held until the next one, copied by the executor on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_executor.code"]
+to = ["u_ahb_regs.result"]
+reason = "result code, held from one core cycle before the acknowledge rises until the request falls, sampled on the synchronized acknowledge"
+
+# Asynchronous resets into their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "core reset pin, asserted asynchronously, released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ahb_hresetn"]
+reason = "fabric reset pin, asserted asynchronously, released through a two-flop synchronizer"
