@@ -12,6 +12,7 @@ TARGET_LEVELS := acl_slice
 RTL_acl_slice := rtl/acl_pkg.sv rtl/acl_sram.sv rtl/acl_clock_gate.sv $(sort $(wildcard rtl/acl_slice*.sv))
 SDC_acl_slice := constraints/acl_slice_func.sdc
 DONT_USE_acl_slice := DFFASRHQNx1*
+CHECK_STAGE_acl_slice := route
 
 include tools/flow.mk
 -include tools/sim.mk

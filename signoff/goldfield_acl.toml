@@ -20,7 +20,7 @@ sdc = ["constraints/goldfield_acl_shift.sdc"]
 [[macro]]
 name = "acl_slice"
 lef = "build/acl_slice/views/acl_slice.lef"
-lib = { slow = "build/acl_slice/views/acl_slice_slow.lib", fast = "build/acl_slice/views/acl_slice_fast.lib" }
+lib = { slow = "build/acl_slice/views/acl_slice_slow.lib", typical = "build/acl_slice/views/acl_slice_typical.lib", fast = "build/acl_slice/views/acl_slice_fast.lib" }
 
 # Chunk SRAM, simulated with the replace-write model
 [[macro]]

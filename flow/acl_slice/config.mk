@@ -20,6 +20,8 @@ export CORNER          = WC
 export CORNERS         = WC BC
 export WC_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Typical corner, used only for the typical timing view of the slice
+export TC_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Flops stay LVT and keep a scan twin. The platform sets this list after this
 # file is read, so it is overridden here.
@@ -34,12 +36,20 @@ export PRE_FLOORPLAN_TCL  = $(COMMON_DIR)/dont_use.tcl
 export FOOTPRINT_TCL      = $(SLICE_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 
-# SRAM rows. The 8.1 um channel (150 sites) keeps the slice near 275 um wide,
-# as the top's outline assumes; row pieces left in it still take end caps.
+# SRAM rows. Chunk c of every table shares one write word and one read-word
+# merge in the update engine, so rule chunk c stands in one pair with source
+# chunk c (upper row) or destination chunk c (lower row), and destination
+# chunk c stands near source chunk c. With the rule chunks in a block of
+# their own, about 1,260 write-data and read-data nets ran across the upper
+# row on M6, the only free horizontal layer over the SRAMs. The 8.1 um
+# channel (150 sites) keeps the slice near 275 um wide, as the top's outline
+# assumes; row pieces left in it still take end caps. The placer is kept
+# out of the 40 um at the read-data end of each channel.
 export SRAM_NAME_PATTERN   = u_(src|dst|rule)_sram_([0-9]+)
-export SRAM_UPPER_ROW      = src:0 src:1 src:2 src:3 src:4 src:5 src:6 src:7 rule:0 rule:1 rule:2 rule:3 rule:4
-export SRAM_LOWER_ROW      = dst:0 dst:1 dst:2 dst:3 dst:4 dst:5 dst:6 dst:7 rule:5 rule:6 rule:7 rule:8 rule:9
+export SRAM_UPPER_ROW      = src:0 rule:0 src:1 rule:1 src:2 rule:2 src:3 rule:3 src:5 src:6 src:4 rule:4 src:7
+export SRAM_LOWER_ROW      = dst:0 rule:8 dst:1 rule:9 dst:2 dst:3 dst:5 rule:5 rule:6 dst:6 rule:7 dst:7 dst:4
 export SRAM_CHANNEL        = 8.1
+export SRAM_CHANNEL_KEEPOUT = 40
 export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/macros.tcl
 
 # Taps, with rows kept 1.08 um clear of each SRAM
@@ -62,8 +72,10 @@ export GRID_M6_OFFSET    = 2.7
 export POST_PDN_TCL      = $(COMMON_DIR)/write_floorplan.tcl
 export FLOORPLAN_OUT_DEF = $(WORK_HOME)/$(DESIGN_NAME)_floorplan.def
 
-# Placement
-export PLACE_DENSITY         = 0.70
+# Placement. The logic fills 22% of the free area; at a density of 0.70 it
+# was packed into the middle third of the band, which global routing
+# could not serve.
+export PLACE_DENSITY         = 0.33
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/repair_place.tcl
 export PLACE_MAX_WIRE        = 120
 
@@ -73,8 +85,38 @@ export SCAN_GROUPS           = clk:0,1,2,3
 export SCAN_BAND             = 5.4
 export SCAN_EXCLUDE          =
 
+# Clock tree from the port, which is the slice's tap. The SRAM clock pins
+# are taken off the clock net for the tree and get a branch of their own
+# after it, so that they lead the flops by at least 50 ps at FF. The delay
+# counts were set from extraction after routing (sram_clock.tcl).
+export PRE_CTS_TCL            = $(SLICE_DIR)/sram_clock_detach.tcl
+export CTS_ARGS               = -max_skew 30 -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -root_buf BUFx16f_ASAP7_75t_SL -repair_clock_nets
+export CLOCK_BRANCH_TCL       = $(SLICE_DIR)/sram_clock.tcl
+export SRAM_CLOCK_ROOT_CELL   = BUFx16f_ASAP7_75t_SL
+export SRAM_CLOCK_CELL        = BUFx12f_ASAP7_75t_SL
+export SRAM_CLOCK_DELAY_CELL  = BUFx4_ASAP7_75t_L
+export SRAM_CLOCK_FAST_CORNER = BC
+export SRAM_CLOCK_UPPER_DELAYS = 3
+export SRAM_CLOCK_FLOP_DELAYS  = 3
+
+# Repair after the tree, with the constraints read again (FLOW_SDC, because
+# the flow unsets SDC_FILE by then)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON_DIR)/repair_cts.tcl
+export FLOW_SDC              := $(SDC_FILE)
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 8
+
 # Routing
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
-export IO_PLACER_H       = M4
-export IO_PLACER_V       = M5
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+export PRE_GLOBAL_ROUTE_TCL  = $(SLICE_DIR)/global_route.tcl
+export GRT_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.20 M5 0.15 M6 0.20
+
+# Repair on extracted wires after detailed routing
+export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/repair_route.tcl
+export ROUTED_SETUP_MARGIN   = 5
+export ROUTED_HOLD_MARGIN    = 5

@@ -270,3 +270,182 @@ proc scan_remove_tie {net} {
     odb::dbNet_destroy $net
   }
 }
+
+# The next flop of a chain after a net, through the buffers and inverter
+# pairs that repair put on the link; returns the flop, or the name of the
+# scan output port that the net reaches, and the cells passed. A link that
+# inverts is not followed, so that the chain keeps its parity.
+proc scan_next_flop {net} {
+  set passed {}
+  set front [list [list $net 0]]
+  for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+    set further {}
+    foreach entry $front {
+      lassign $entry current inverted
+      if {!$inverted} {
+        foreach port [$current getBTerms] {
+          if {[string match scan_out* [$port getName]]} {
+            return [list [$port getName] $passed]
+          }
+        }
+      }
+      foreach term [$current getITerms] {
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {!$inverted && [[$term getMTerm] getName] eq "SI" && [string match SDF* $master]} {
+          return [list $inst $passed]
+        }
+        if {[$term isInputSignal] && ([string match BUF* $master] || [string match INV* $master])} {
+          lappend passed $inst
+          lappend further [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]]
+        }
+      }
+    }
+    set front $further
+  }
+  return [list "" $passed]
+}
+
+# Whether a flop's clock passes a clock gate on its way from the port
+proc scan_gated_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 100} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set gate [$driver getInst]
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+      return 1
+    }
+    set input [$gate findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+# Remove link buffers that drive nothing any more
+proc scan_sweep {cells} {
+  set buffers $cells
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    set kept {}
+    foreach inst $buffers {
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+        if {$net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+        set again 1
+      } else {
+        lappend kept $inst
+      }
+    }
+    set buffers $kept
+  }
+  return $removed
+}
+
+# Order each chain again once the clock tree stands, so that neighbours in a
+# chain share a leaf of the tree. A link between two leaves sees their skew,
+# and such links took most of the hold buffers. The chains keep their
+# flops, ends and clock domain; only the order within a chain changes. Link
+# buffers that the new order leaves without a load are removed.
+proc scan_reorder {groups band} {
+  set block [ord::get_db_block]
+  set band_dbu [expr {round($band * [$block getDbUnitsPerMicron])}]
+  set reordered 0
+  foreach group $groups {
+    lassign [split $group :] clock chains
+    foreach chain [split $chains ,] {
+
+      # Walk the chain from its input
+      set net [scan_input_net $block "scan_in\[$chain\]"]
+      set flops {}
+      set buffers {}
+      set complete 0
+      while {1} {
+        lassign [scan_next_flop $net] next passed
+        lappend buffers {*}$passed
+        if {$next eq "scan_out\[$chain\]"} {
+          set complete 1
+          break
+        }
+        if {$next eq "" || [string match scan_out* $next] || $next in $flops} {
+          break
+        }
+        lappend flops $next
+        set net [[$next findITerm QN] getNet]
+      }
+      if {!$complete || [llength $flops] < 2} {
+        puts "scan: chain $chain left in its order"
+        continue
+      }
+
+      # Group the flops by clock leaf, and walk the groups and each group in bands
+      set leaves {}
+      foreach inst $flops {
+        set box [$inst getBBox]
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] \
+          [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+      set keyed {}
+      dict for {leaf members} $leaves {
+        set x 0
+        set y 0
+        set ordered {}
+        foreach member $members {
+          lassign $member inst member_x member_y
+          incr x $member_x
+          incr y $member_y
+          set member_row [expr {$member_y / $band_dbu}]
+          lappend ordered [list $inst $member_row [expr {$member_row % 2 ? -$member_x : $member_x}]]
+        }
+        set row [expr {$y / [llength $members] / $band_dbu}]
+        set x [expr {$x / [llength $members]}]
+        set ordered [lsort -integer -index 1 [lsort -integer -index 2 $ordered]]
+        lappend keyed [list $ordered $row [expr {$row % 2 ? -$x : $x}]]
+      }
+      set keyed [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+
+      # Start from the first leaf that no clock gate drives. A gated leaf is
+      # clocked late, and its first flop then missed hold from scan_in.
+      for {set index 0} {$index < [llength $keyed]} {incr index} {
+        set first [lindex [lindex $keyed $index 0] 0 0]
+        if {![scan_gated_clock $first]} {
+          set keyed [concat [list [lindex $keyed $index]] [lreplace $keyed $index $index]]
+          break
+        }
+      }
+
+      # Link them again from scan_in to scan_out
+      set previous [scan_input_net $block "scan_in\[$chain\]"]
+      set count 0
+      foreach entry $keyed {
+        foreach member [lindex $entry 0] {
+          set inst [lindex $member 0]
+          set data_in [$inst findITerm SI]
+          $data_in disconnect
+          $data_in connect $previous
+          set previous [[$inst findITerm QN] getNet]
+          incr count
+        }
+      }
+      scan_connect_output $block "scan_out\[$chain\]" $previous
+      set removed [scan_sweep [lsort -unique $buffers]]
+      puts "scan: chain $chain on $clock ordered by clock leaf, $count flops under [dict size $leaves] leaves, $removed link buffers removed"
+      incr reordered
+    }
+  }
+  return $reordered
+}
