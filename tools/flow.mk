@@ -32,9 +32,20 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME)
 FLOORPLAN_HOOKS := $(addprefix flow/common/,dont_use.tcl scan.tcl scan_swap.tcl write_floorplan.tcl)
 PLACE_HOOKS     := $(addprefix flow/common/,dont_use.tcl scan.tcl scan_stitch.tcl repair_place.tcl report_place.tcl)
+CTS_HOOKS       := $(addprefix flow/common/,dont_use.tcl scan.tcl repair_cts.tcl report_stage.tcl)
+ROUTE_HOOKS     := $(addprefix flow/common/,dont_use.tcl repair_route.tcl report_stage.tcl)
 RESULTS = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
 LOGS    = $(BUILD_DIR)/$(1)/logs/asap7/$(1)/base
 REPORTS = $(BUILD_DIR)/$(1)/reports/asap7/$(1)/base
+
+# Report of a stage after the tree: $(1) the level, $(2) the stage, $(3) its results
+STAGE_REPORT = $(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=$(3)_summary \
+  STAGE=$(2) STAGE_ODB=$(3).odb STAGE_SDC=$(3).sdc
+
+# Views come from the routed layout, or from the placed one where VIEW_STAGE_LEVEL is place
+VIEW_STAGE = $(or $(VIEW_STAGE_$(1)),final)
+VIEW_ODB_place = 3_place.odb
+VIEW_ODB_final = 6_final.odb
 
 # Rules of one level: $(1) is its name, RTL_$(1) its sources, SDC_$(1) its flow constraints
 define LEVEL_FLOW
@@ -66,16 +77,38 @@ $(1)-place: $(1)-floorplan
 	    $(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_9_report \
 	      PLACED_DEF=$(BUILD_DIR)/$(1)/$(1)_placed.def PLACED_NETLIST=$(BUILD_DIR)/$(1)/$(1)_placed.v'
 
-$(1)-views: $(1)-place
+$(1)-cts: $(1)-place
+	@$(STAGE_RUN) $(1)-cts $(BUILD_DIR)/$(1)/cts.stamp $(call RESULTS,$(1))/4_cts.odb $(call RESULTS,$(1))/4_cts.sdc \
+	  -- $(call RESULTS,$(1))/3_place.odb $(call RESULTS,$(1))/3_place.sdc $(SDC_$(1)) $(wildcard flow/$(1)/*) $(CTS_HOOKS) -- \
+	  bash -o pipefail -c '$(call ORFS,$(1)) do-cts && $(call STAGE_REPORT,$(1),cts,4_cts)'
+
+$(1)-grt: $(1)-cts
+	@$(STAGE_RUN) $(1)-grt $(BUILD_DIR)/$(1)/grt.stamp $(call RESULTS,$(1))/5_1_grt.odb $(call RESULTS,$(1))/5_1_grt.sdc \
+	  -- $(call RESULTS,$(1))/4_cts.odb $(call RESULTS,$(1))/4_cts.sdc $(wildcard flow/$(1)/*) $(ROUTE_HOOKS) -- \
+	  bash -o pipefail -c '$(call ORFS,$(1)) do-grt && $(call STAGE_REPORT,$(1),grt,5_1_grt)'
+
+$(1)-route: $(1)-grt
+	@$(STAGE_RUN) $(1)-route $(BUILD_DIR)/$(1)/route.stamp $(call RESULTS,$(1))/5_route.odb $(call RESULTS,$(1))/5_route.sdc \
+	  -- $(call RESULTS,$(1))/5_1_grt.odb $(call RESULTS,$(1))/5_1_grt.sdc $(wildcard flow/$(1)/*) $(ROUTE_HOOKS) -- \
+	  bash -o pipefail -c '$(call ORFS,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	    $(call STAGE_REPORT,$(1),route,5_route)'
+
+$(1)-final: $(1)-route
+	@$(STAGE_RUN) $(1)-final $(BUILD_DIR)/$(1)/final.stamp $(call RESULTS,$(1))/6_final.odb \
+	  $(call RESULTS,$(1))/6_final.def $(call RESULTS,$(1))/6_final.gds \
+	  -- $(call RESULTS,$(1))/5_route.odb $(call RESULTS,$(1))/5_route.sdc $(wildcard flow/$(1)/*) -- \
+	  bash -o pipefail -c '$(call ORFS,$(1)) do-finish && $(call ORFS,$(1)) do-gds'
+
+$(1)-views: $(1)-$(call VIEW_STAGE,$(1))
 	@mkdir -p $(BUILD_DIR)/$(1)/views
 	@grep -v set_driving_cell $(SDC_$(1)) > $(BUILD_DIR)/$(1)/views/$(1)_views.sdc
 	@$(STAGE_RUN) $(1)-views $(BUILD_DIR)/$(1)/views/stamp $(BUILD_DIR)/$(1)/views/$(1).lef \
-	  $(BUILD_DIR)/$(1)/views/$(1)_slow.lib $(BUILD_DIR)/$(1)/views/$(1)_fast.lib \
-	  -- $(call RESULTS,$(1))/3_place.odb $(BUILD_DIR)/$(1)/views/$(1)_views.sdc flow/common/views.tcl -- \
-	  bash -o pipefail -c 'for role in slow:WC fast:BC; do \
-	    $(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=3_9_views_$$$${role%:*} \
+	  $(BUILD_DIR)/$(1)/views/$(1)_slow.lib $(BUILD_DIR)/$(1)/views/$(1)_typical.lib $(BUILD_DIR)/$(1)/views/$(1)_fast.lib \
+	  -- $(call RESULTS,$(1))/$(VIEW_ODB_$(call VIEW_STAGE,$(1))) $(BUILD_DIR)/$(1)/views/$(1)_views.sdc flow/common/views.tcl -- \
+	  bash -o pipefail -c 'for role in slow:WC typical:TC fast:BC; do \
+	    $(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=7_views_$$$${role%:*} \
 	      CORNERS=$$$${role#*:} VIEW_ROLE=$$$${role%:*} VIEW_DIR=$(BUILD_DIR)/$(1)/views \
-	      VIEW_SDC=$(BUILD_DIR)/$(1)/views/$(1)_views.sdc || exit 1; \
+	      VIEW_ODB=$(VIEW_ODB_$(call VIEW_STAGE,$(1))) VIEW_SDC=$(BUILD_DIR)/$(1)/views/$(1)_views.sdc || exit 1; \
 	  done'
 
 $(1)-targets: $(1)-place
@@ -84,18 +117,28 @@ $(1)-targets: $(1)-place
 	@$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_targets.tcl RUN_LOG_NAME_STEM=targets_placed \
 	  CHECK_DEF=$(BUILD_DIR)/$(1)/$(1)_placed.def CHECK_STAGE=placed | grep -E "^target:|passed,"
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-views $(1)-targets
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-views $(1)-targets
 endef
+
+# Stage whose report the flow check reads: place, or route where CHECK_STAGE_LEVEL says so
+CHECK_STAGE = $(or $(CHECK_STAGE_$(1)),place)
+CHECK_SUMMARY_place = 3_place_summary.txt
+CHECK_SUMMARY_route = route_summary.txt
+
+# Last netlist of a level: the routed one where the flow check reads the route report
+EQUIV_STAGE = $(if $(filter route,$(call CHECK_STAGE,$(1))),final,place)
+EQUIV_NETLIST = $(if $(filter route,$(call CHECK_STAGE,$(1))),$(call RESULTS,$(1))/6_final.v,$(BUILD_DIR)/$(1)/$(1)_placed.v)
 
 # Checks on the last stage of any level: $(1) is its name, RTL_$(1) its sources,
 # SYNTH_DIR_$(1) its synthesis folder where that is not build/synth_$(1)
 define LEVEL_CHECKS
 
-$(1)-flow-check: $(1)-place
-	@tclsh flow/common/flow_check.tcl $(1) $(call LOGS,$(1)) $(call REPORTS,$(1))/3_place_summary.txt signoff/pending
+$(1)-flow-check: $(1)-$(call CHECK_STAGE,$(1))
+	@tclsh flow/common/flow_check.tcl $(1) $(call LOGS,$(1)) \
+	  $(call REPORTS,$(1))/$(CHECK_SUMMARY_$(call CHECK_STAGE,$(1))) signoff/pending
 
-$(1)-equiv: $(1)-place
-	@SYNTH_LIBS="$(SYNTH_LIBS)" EQUIV_THREADS=$(FLOW_THREADS) tools/equiv.sh $(1) $(BUILD_DIR)/$(1)/$(1)_placed.v \
+$(1)-equiv: $(1)-$(call EQUIV_STAGE,$(1))
+	@SYNTH_LIBS="$(SYNTH_LIBS)" EQUIV_THREADS=$(FLOW_THREADS) tools/equiv.sh $(1) $(call EQUIV_NETLIST,$(1)) \
 	  $(or $(SYNTH_DIR_$(1)),$(BUILD_DIR)/synth_$(1))/stages $(BUILD_DIR)/$(1)/equiv -- $(RTL_$(1))
 
 .PHONY: $(1)-flow-check $(1)-equiv
