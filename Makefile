@@ -38,12 +38,12 @@ equiv: $(addsuffix -equiv,$(LEVELS))
 targets: $(addsuffix -targets,$(TARGET_LEVELS))
 
 # Sign-off of every level, one run at a time, on what the flow has built so far
-signoff: place
+signoff: place $(addsuffix -final,$(filter-out goldfield_acl,$(LEVELS)))
 	@$(foreach level,$(SIGNOFF_LEVELS),signoff run $(SIGNOFF_DIR)/$(level).toml --out build/signoff/$(level) &&) true
 
 # Continuous integration, one target a level so that make -k runs them all
 sources-%:
-	signoff run $(SIGNOFF_DIR)/$*.toml --only lock,design,bench --out build/signoff/$*.ci
+	signoff run $(SIGNOFF_DIR)/$*.toml -j 8 --only lock,design,bench,mutants --out build/signoff/$*.ci
 
 early-%: place
 	signoff run $(SIGNOFF_DIR)/$*.toml -j 8 --early $(call early_input,$*) --out build/signoff/$*.early
