@@ -48,7 +48,7 @@ sources-%:
 early-%: place
 	signoff run $(SIGNOFF_DIR)/$*.toml -j 8 --early $(call early_input,$*) --out build/signoff/$*.early
 
-ci: $(addprefix sources-,$(SIGNOFF_LEVELS)) $(addsuffix -flow-check,$(LEVELS)) equiv \
+ci: $(addprefix sources-,$(SIGNOFF_LEVELS)) bench-xcheck $(addsuffix -flow-check,$(LEVELS)) equiv \
   $(addprefix early-,$(SIGNOFF_LEVELS)) targets
 
 clean:

@@ -27,8 +27,9 @@ are named by what they need, and none of those has been run yet.
      - Radix-4 nodes that compare all six pairs at once, 128 to 32 to 8 to
        2 in stages 17 to 19 and a 2-to-1 node at stage 20, about 410 ps a
        stage and 3,000 more cells a slice.
-     - placed slice timing at SS (not yet run), lookup with equal
-       priorities within and across slices
+     - placed slice timing at SS (run slice-place-1, +41.3 ps; routed
+       run slice-route-21, +8.6 ps), lookup with equal priorities within
+       and across slices
    * - R2
      - The final merge and the 555 um from the west station to the south
        strip in one cycle miss by about 60 ps after uncertainty and OCV.
@@ -36,14 +37,16 @@ are named by what they need, and none of those has been run yet.
      - The 2-to-1 merge runs at the spine centre as stage 22, and the
        strip register (stage 23) has no logic. Latency becomes 23 (24
        after R16).
-     - flat timing across both levels (not yet run)
+     - placed top timing (run top-place-5, +71.9 ps); flat timing across
+       both levels (not yet run)
    * - R3
      - Insertion delay had no split. About 290 to 390 ps to the farthest
        tap and 350 ps inside a slice give 690 to 740 ps against 650.
      - serious
      - At most 300 ps pin to tap and 320 ps tap to flop, SLVT clock
        buffers, double width and spacing on the trunk and H-tree.
-     - H-tree report at SS and FF (not yet run)
+     - slice tree: 254 ps tap to flop at SS (run slice-route-21); H-tree
+       report at SS and FF (not yet run, the top has no tree yet)
    * - R4
      - An SRAM clock offset of 50 ps at SS shrinks to about 28 ps at FF,
        while the typical-only macro keeps its 50 ps hold. Up to 3,588
@@ -51,8 +54,10 @@ are named by what they need, and none of those has been run yet.
      - serious
      - The offset is at least 50 ps at FF (about 90 ps at SS). Skew is
        measured over flops, and the offset is reported apart.
-     - slice hold at FF after the clock tree, hold-buffer area script
-       (both not yet run)
+     - routed slice (run slice-route-21): SRAM clock pins 54.2 ps ahead
+       of the mean flop at FF, hold cells 5.87% of cell area, read paths
+       into the SRAMs meet hold; the hold-buffer area script is not yet
+       written
    * - R5
      - The kit's macro model ORs a write. A freed slot that matched port 80
        and is rewritten for port 443 still matches port 336 after commit.
@@ -61,7 +66,7 @@ are named by what they need, and none of those has been run yet.
      - Replace-write simulation models of the macros' own names, reset
        values on valid bits, class IDs and priorities, and ``ce_in`` never
        high with an unknown address.
-     - rewrite, four-state reset simulation (not yet run)
+     - rewrite, four-state reset simulation (bench-xcheck, passes)
    * - R6
      - A fabric reset during a pattern write, then SET_VALID with GO. The
        old command's ``ack`` completes SET_VALID, which never runs.
@@ -86,7 +91,8 @@ are named by what they need, and none of those has been run yet.
      - Only ``req``, ``ack`` and ``busy`` are synchronized. The code is
        held from one core cycle before ``ack`` rises until ``req`` falls,
        and sampled as qualified data.
-     - refuse, sign-off crossing check (not yet run)
+     - refuse, sign-off crossing check (passes on the placed top, run
+       goldfield_acl.cross)
    * - R9
      - Slices left reset about three cycles after the top, and no port
        said when headers were accepted again.

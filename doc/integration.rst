@@ -2,7 +2,7 @@ Goldfield-ACL integration notes
 ===============================
 
 Goldfield-ACL is delivered as one hard block, ``goldfield_acl``, with its
-eight ``acl_slice`` partitions inside. Its outline is 1,101.44 x 563.92 um
+eight ``acl_slice`` partitions inside. Its outline is 1,143.29 x 553.77 um
 as derived in the specification, and it is fixed at RTL freeze. Signals
 use M1 to M7, and M8 and M9 carry power only. The sequencer ports, ``clk``
 and ``rst_n`` are centred on the south edge. The AHB-Lite ports,

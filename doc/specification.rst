@@ -356,33 +356,45 @@ Macro rows
 
 The 13 macros of each row stand upright in pairs whose pin edges face one
 shared pin channel, so that a slot's bits lie at one height across the
-row. Read from the west, a row holds a 1 um gap, six pairs (16.72 + 6 +
-16.72 um) with 1 um gaps between their backs, a 1 um gap, and the
-thirteenth macro with its own 6 um pin channel at the east edge.
+row. Each pin channel is 8.1 um, and the backs of two pairs stand 0.08 um
+apart, because the SRAM obstructions count as wide metal. A trial with
+13 um channels gave a 308 x 220 um slice, too wide for two rows of four
+in a die of about 1,150 um (run slice-place-1).
 
-| 1 + 6 x 39.44 + 5 x 1 + 1 + 16.72 + 6 = 266.36 um
+The update engine shares one write word, and one merge of read words,
+between chunk c of all three tables, so a rule chunk stands in one pair
+with the source chunk (upper row) or destination chunk (lower row) of the
+same index. With rule chunk c eight columns from source chunk c, these
+nets ran across the row on M6, the only horizontal layer over the SRAMs,
+and global routing overflowed (run slice-trial-0). Read from the west:
 
-The pin channels and the gaps carry no rows, only pin escapes on M4 that
-turn onto M5 and M6, because rows under 14 um beside a macro get no tap
-cells. The upper row holds the eight source chunks and rule chunks 0 to
-4, the lower row the eight destination chunks and rule chunks 5 to 9. The
-lower row is mirrored about x, so the read-data end of every macro faces
-the band between the rows.
+.. list-table::
+   :header-rows: 1
 
-From the port edge, the slice holds a port strip of 10.8 um (40 rows)
-with the port registers, the upper macro row (84 um), the band (77.16 um,
-286 rows), and the lower macro row (84 um) flush with the far edge.
+   * - Row
+     - Chunks
+   * - Upper
+     - src 0, rule 0, src 1, rule 1, src 2, rule 2, src 3, rule 3, src 5,
+       src 6, src 4, rule 4, src 7
+   * - Lower (mirrored about x)
+     - dst 0, rule 8, dst 1, rule 9, dst 2, dst 3, dst 5, rule 5, rule 6,
+       dst 6, rule 7, dst 7, dst 4
 
-| 68,127 / 266.36 = 255.8 um, rounded up to 948 rows = 255.96 um
-| 10.8 + 84 + 77.16 + 84 = 255.96 um
+The pin channels carry no rows, only pin escapes, because rows under
+14 um beside a macro get no tap cells, and the placer is kept out of the
+40 um at the read-data end of each channel so that its mouth stays free
+for routing. The lower row is mirrored about x, so the read-data end of
+every macro faces the band between the rows.
 
-The slice outline is 266.36 x 255.96 um (68,178 um2, 62.95% utilized).
-Figures are before snapping macros to the placement grid. The band holds
-the read registers along both of its edges, the AND trees, the encoders,
-the rule tree, the update engine and the per-slot flops. Slice pins lie in
-the middle half of the port edge, on both sides of the clock tap, and the
-``rule_`` outputs sit at its centre because they feed the top's most
-critical path.
+The outline follows from 63% utilization with the synthesized cell area
+(5,879 um2 of cells, 36,517 um2 of SRAMs and 315 um2 of taps):
+
+| 274.32 x 248.16 um, band between the rows 80.16 um, 62.74% at the floorplan
+
+The band holds the read registers along both of its edges, the AND trees,
+the encoders, the rule tree, the update engine and the per-slot flops.
+Slice pins stand on the port edge over the column of the chunk that they
+feed, and the ``rule_`` outputs near its centre.
 
 Die
 ~~~
@@ -393,10 +405,12 @@ column by column from the west, south first, so slices 0 to 3 lie west of
 the centre and 4 to 7 east. Plain channels between columns are 12 um, and
 a 12 um port strip runs along the south edge.
 
-| width = 4 x 266.36 + 3 x 12 = 1,101.44 um
-| height = 12 + 255.96 + 40 + 255.96 = 563.92 um
+| width = 5 + 4 x 274.32 + 3 x 11.952 + 5 = 1,143.29 um
+| height = 12.15 + 248.16 + 40.23 + 248.16 + 5.07 = 553.77 um
 
-The die is 1,101.44 x 563.92 um, 1.95 to 1.
+The margins are 5 um on the west, east and north edges, and the strip,
+spine and channels are rounded to the placement grid. The die is
+1,143.29 x 553.77 um, 2.06 to 1 (run top-place-5).
 
 .. list-table::
    :header-rows: 1
@@ -405,17 +419,17 @@ The die is 1,101.44 x 563.92 um, 1.95 to 1.
      - Size (um)
      - Holds
    * - Spine
-     - 1,101.44 x 40
+     - 1,143.29 x 40
      - stations, key builder, epoch control and record, delay line,
        H-tree and command executor, and at the west end the AHB block
    * - South port strip
-     - 1,101.44 x 12, used near the centre
+     - 1,143.29 x 12, used near the centre
      - sequencer port registers (stages 1 and 24), the ``clk`` pin
    * - Middle channel
-     - 12 x 255.96
+     - 11.95 x 248.16
      - header and result trunk between the strip and the spine
    * - Slice
-     - 266.36 x 255.96
+     - 274.32 x 248.16
      - see above
 
 The sequencer ports are centred on the south edge. AHB-Lite and scan pins
@@ -429,9 +443,9 @@ spine over the channels between columns 0 and 1 and between columns 2 and
    * - From
      - To
      - Distance (um)
-   * - Spine centre (550.72, 287.96)
-     - quarter station (272.36 or 829.08)
-     - 278.36
+   * - Spine centre (571.64, 280.31)
+     - quarter station (285.30 or 857.99)
+     - 286.34
    * - Quarter station
      - farthest slice pin, a quarter of the way in from the slice's far
        side
@@ -441,7 +455,7 @@ spine over the channels between columns 0 and 1 and between columns 2 and
      - 139.18 + 20 = 159.2
    * - South strip
      - spine centre, up the middle channel
-     - 12 + 255.96 + 20 = 288
+     - 12 + 248.16 + 20 = 280
 
 Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
 only.

@@ -97,3 +97,58 @@ Each run's record, where it has one, is named in the last column.
      - n/a
      - 15,621
      - top_place_scan.rst
+   * - slice-trial-2
+     - 3ad0861 with new SRAM order
+     - acl_slice
+     - global route (trial)
+     - +2.6
+     - not kept
+     - -17.2
+     - 29
+     - n/a
+     - not kept
+     - slice_route.rst
+   * - slice-grt-8
+     - 8e129fb (earlier settings)
+     - acl_slice
+     - global route
+     - +10.3
+     - 0
+     - +1.0
+     - 118
+     - n/a
+     - not kept
+     - slice_route.rst
+   * - slice-grt-12
+     - 8e129fb (earlier settings)
+     - acl_slice
+     - global route
+     - +4.4
+     - 0
+     - +1.2
+     - 7
+     - n/a
+     - not kept
+     - slice_route.rst
+   * - slice-route-14
+     - 8e129fb (earlier settings)
+     - acl_slice
+     - detailed route
+     - -14.9
+     - -81.6
+     - -28.2
+     - n/a
+     - 10
+     - not kept
+     - slice_route.rst
+   * - slice-route-21
+     - 8e129fb
+     - acl_slice
+     - detailed route, GDS, views
+     - +8.6
+     - 0
+     - -27.2 (-35.3 at SS)
+     - 8 at global route
+     - 0
+     - 42,208
+     - slice_route.rst
