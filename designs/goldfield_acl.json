@@ -77,7 +77,8 @@
   "spec": "doc/specification.rst",
   "model": "model/acl_model_pkg.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "acl_slice"
   ],
   "platform": "asap7",
   "flow": null,
