@@ -695,8 +695,8 @@ The first synthesis at SS gave 29,563 cells for ``acl_slice`` (10,872
 flops, 434 clock gates) and about 6,500 for the top logic (2,800 flops).
 After placement, with scan flops, repair buffers and the top's scan
 pipeline flops, the slice has 36,802 cells (run slice-place-1) and the top
-15,621 (run top-place-5), so the block holds
-8 x 36,802 + 15,621 = 310,037 cells, 1.6% above the specification's
+15,957 (run top-place-6), so the block holds
+8 x 36,802 + 15,957 = 310,373 cells, 1.8% above the specification's
 305,000. ``SLOTS`` stays at 128, the top of its range: at 64 the
 read registers, per-slot flops and update buffer, which are most of a
 slice, would halve and the total would fall to about 170,000. The planned

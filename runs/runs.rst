@@ -152,3 +152,14 @@ Each run's record, where it has one, is named in the last column.
      - 0
      - 42,208
      - slice_route.rst
+   * - top-place-6 (ci-dry-1)
+     - d6f60bc
+     - goldfield_acl
+     - placement, routed slice views
+     - +34.7
+     - 0
+     - -3.4
+     - n/a
+     - n/a
+     - 15,957
+     - none; CI from a fresh clone, 2,521 s in all
