@@ -30,7 +30,7 @@ endif
 SIGNOFF_DIR ?= signoff
 early_input = $(if $(filter $(1),$(LEVELS)),build/$(1)/$(1)_placed.def,build/synth_$(1)/$(1).v)
 
-.PHONY: synth floorplan place equiv targets signoff ci clean
+.PHONY: synth floorplan place equiv targets signoff ci clean acl_slice-budgets
 synth: $(addsuffix -synth,$(LEVELS))
 floorplan: $(addsuffix -floorplan,$(LEVELS))
 place: $(addsuffix -place,$(LEVELS))
@@ -48,8 +48,12 @@ sources-%:
 early-%: place
 	signoff run $(SIGNOFF_DIR)/$*.toml -j 8 --early $(call early_input,$*) --out build/signoff/$*.early
 
+# Budgets that sign-off does not measure, on the routed slice
+acl_slice-budgets: acl_slice-route
+	@tclsh scripts/check_budgets.tcl acl_slice $(call REPORTS,acl_slice)/route_summary.txt
+
 ci: $(addprefix sources-,$(SIGNOFF_LEVELS)) bench-xcheck $(addsuffix -flow-check,$(LEVELS)) equiv \
-  $(addprefix early-,$(SIGNOFF_LEVELS)) targets
+  $(addprefix early-,$(SIGNOFF_LEVELS)) targets acl_slice-budgets
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level) build/synth_$(level) build/signoff/$(level) build/signoff/$(level).*)
