@@ -29,38 +29,28 @@
     "sync": true
   },
   "bench": {
-    "top": "goldfield_acl_tb",
+    "top": "acl_slice_tb",
     "files": [
-      "rtl/acl_ahb_regs.sv",
-      "rtl/acl_executor.sv",
-      "rtl/acl_port_in.sv",
-      "rtl/acl_port_out.sv",
-      "rtl/acl_reset_sync.sv",
-      "rtl/acl_spine.sv",
-      "rtl/acl_station.sv",
-      "rtl/acl_sync.sv",
-      "rtl/goldfield_acl.sv",
       "model/acl_model_pkg.sv",
-      "tb/goldfield_acl_tb.sv"
+      "tb/acl_slice_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_slice_0",
     "plusargs": [
-      "+test=lookup",
-      "+test=epoch",
-      "+test=rewrite",
-      "+test=refuse",
-      "+test=bubble",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=handshake",
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=sweep +tables=1 +seed=1",
+      "+test=sweep +tables=2 +seed=2",
+      "+test=sweep +tables=4 +seed=13",
+      "+test=refuse +seed=3",
+      "+test=bubble +seed=4",
+      "+test=reset +seed=5",
+      "+test=epoch +seed=6",
+      "+test=workload +seed=7",
+      "+test=random +seed=8",
+      "+test=random +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

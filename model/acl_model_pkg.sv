@@ -198,6 +198,44 @@ package acl_model_pkg;
       return result;
     endfunction
 
+    // Slice view of a compression table: the lowest matching slot of one slice
+    function void slice_compress(int table_id, int slice, logic [PREFIX_BITS-1:0] prefix, bit lookup_epoch,
+                                 output bit hit, output logic [CLASS_BITS-1:0] class_id);
+      int g;
+      hit = 0;
+      class_id = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        g = slice * SLOTS + slot;
+        if (valid[lookup_epoch][table_id][g] && ((prefix ^ value[table_id][g][PREFIX_BITS-1:0]) &
+                                                   mask[table_id][g][PREFIX_BITS-1:0]) == '0) begin
+          if (!written[table_id][g]) $error("MODEL valid slot %0d of table %0d has no pattern", g, table_id);
+          hit = 1;
+          class_id = attr[table_id][g][CLASS_BITS-1:0];
+          return;
+        end
+      end
+    endfunction
+
+    // Slice view of the rule table: the matching slot with the smallest {priority, slot}
+    function void slice_rule(int slice, logic [KEY_BITS-1:0] key, bit lookup_epoch, output bit hit,
+                             output logic [PRIORITY_BITS-1:0] rank, output logic [SLOT_BITS-1:0] slot_index);
+      int g;
+      hit = 0;
+      rank = '0;
+      slot_index = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        g = slice * SLOTS + slot;
+        if (valid[lookup_epoch][TABLE_RULE][g] && ((key ^ value[TABLE_RULE][g]) & mask[TABLE_RULE][g]) == '0) begin
+          if (!written[TABLE_RULE][g]) $error("MODEL valid slot %0d of the rule table has no pattern", g);
+          if (!hit || attr[TABLE_RULE][g] < rank) begin
+            hit = 1;
+            rank = attr[TABLE_RULE][g];
+            slot_index = SLOT_BITS'(slot);
+          end
+        end
+      end
+    endfunction
+
     // Expected result code, without changing anything
     function logic [1:0] outcome(command_t command);
       int g;
