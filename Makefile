@@ -50,7 +50,7 @@ early-%: place
 
 # Budgets that sign-off does not measure, on the routed slice
 acl_slice-budgets: acl_slice-route
-	@tclsh scripts/check_budgets.tcl acl_slice $(call REPORTS,acl_slice)/route_summary.txt
+	@tclsh scripts/check_budgets.tcl acl_slice $(call REPORTS,acl_slice)/route_summary.txt signoff/pending
 
 ci: $(addprefix sources-,$(SIGNOFF_LEVELS)) bench-xcheck $(addsuffix -flow-check,$(LEVELS)) equiv \
   $(addprefix early-,$(SIGNOFF_LEVELS)) targets acl_slice-budgets

@@ -28,7 +28,7 @@ are named by what they need, and none of those has been run yet.
        2 in stages 17 to 19 and a 2-to-1 node at stage 20, about 410 ps a
        stage and 3,000 more cells a slice.
      - placed slice timing at SS (run slice-place-1, +41.3 ps; routed
-       run slice-route-21, +8.6 ps), lookup with equal priorities within
+       run slice-route-22, +6.7 ps), lookup with equal priorities within
        and across slices
    * - R2
      - The final merge and the 555 um from the west station to the south
@@ -45,8 +45,9 @@ are named by what they need, and none of those has been run yet.
      - serious
      - At most 300 ps pin to tap and 320 ps tap to flop, SLVT clock
        buffers, double width and spacing on the trunk and H-tree.
-     - slice tree: 254 ps tap to flop at SS (run slice-route-21); H-tree
-       report at SS and FF (not yet run, the top has no tree yet)
+     - slice tree: 355.8 ps tap to flop at SS (run slice-route-22), over
+       the 320 ps budget and open; H-tree report at SS and FF (not yet run,
+       the top has no tree yet)
    * - R4
      - An SRAM clock offset of 50 ps at SS shrinks to about 28 ps at FF,
        while the typical-only macro keeps its 50 ps hold. Up to 3,588
@@ -54,10 +55,9 @@ are named by what they need, and none of those has been run yet.
      - serious
      - The offset is at least 50 ps at FF (about 90 ps at SS). Skew is
        measured over flops, and the offset is reported apart.
-     - routed slice (run slice-route-21): SRAM clock pins 54.2 ps ahead
-       of the mean flop at FF, hold cells 5.87% of cell area, read paths
-       into the SRAMs meet hold; the hold-buffer area script is not yet
-       written
+     - routed slice (run slice-route-22): SRAM clock pins 60.2 ps ahead
+       of the mean flop at FF, hold met at SS and FF, hold cells 5.87% of
+       cell area by the budget check in CI
    * - R5
      - The kit's macro model ORs a write. A freed slot that matched port 80
        and is rewritten for port 443 still matches port 336 after commit.

@@ -144,7 +144,7 @@ Each run's record, where it has one, is named in the last column.
    * - slice-route-21
      - 8e129fb
      - acl_slice
-     - detailed route, GDS, views
+     - detailed route, GDS, views (timed without wires)
      - +8.6
      - 0
      - -27.2 (-35.3 at SS)
@@ -163,3 +163,14 @@ Each run's record, where it has one, is named in the last column.
      - n/a
      - 15,957
      - none; CI from a fresh clone, 2,521 s in all
+   * - slice-route-22
+     - this commit
+     - acl_slice
+     - detailed route, timing on extracted wires
+     - +6.7
+     - 0
+     - +9.0 (+21.0 at SS)
+     - 8 at global route
+     - 0
+     - 42,207
+     - slice_route.rst

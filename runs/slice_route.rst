@@ -1,4 +1,4 @@
-slice-trial-0 to slice-route-21: the slice from placement to routing
+slice-trial-0 to slice-route-22: the slice from placement to routing
 =====================================================================
 
 Runs that decided something, in order. Times are the make target's wall
@@ -180,3 +180,52 @@ Open
 - Comments in config.mk, global_route.tcl and macros.tcl and the new keys
   of report_stage.tcl were edited after run 21, so the next make runs again
   from the floorplan; the runs were repeatable (runs 19 and 21 agree).
+
+Run 22: timing without wires
+----------------------------
+The route-stage report, and the post-route repair, ran
+``extract_parasitics`` and then read the constraints, but the timer takes
+the extraction only once it is written and read back as SPEF. Runs 14 to
+21 were therefore timed with no wire parasitics at all: the log warned
+STA-9772 ("The design is placed, but its wires have no parasitics"), the
+clock read about 100 ps early at SS, and the port paths showed hold misses
+that were not there. The router's own repair timed the wires, read
++10.8 ps, and found nothing to fix. Every slack, clock arrival, insertion
+and SRAM-lead figure above for runs 14 to 21 rests on that unwired timing,
+including the SRAM branch delay counts said to come from extraction, and
+the explanation of them by the platform's clock wire estimate does not
+hold.
+
+Both scripts now write and read the SPEF before the constraints. The same
+database then reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice-route-21 (no wires)
+     - slice-route-22 (extracted)
+   * - Setup WNS at SS
+     - +8.6 ps
+     - +6.7 ps
+   * - Hold WNS at SS and FF
+     - -35.3 and -27.2 ps
+     - +21.0 and +9.0 ps
+   * - Hold TNS
+     - -369.4 ps
+     - 0
+   * - Insertion, tap to flop, at SS
+     - 254.0 ps
+     - 355.8 ps, over the 320 ps budget
+   * - SRAM clock lead at FF
+     - 54.2 ps
+     - 60.2 ps
+   * - Hold cells, cells
+     - 5.87%, 42,208
+     - 5.87%, 42,207
+
+A session of plain OpenROAD on 6_final.def and 6_final.spef, one corner a
+session, agreed: func setup +144.5 ps at FF and +7.4 ps at SS, hold +9.0
+and +21.0 ps; shift hold +9.0 ps at FF. The hold misses of runs 14 to 21
+are closed without a cell added. The insertion delay is now open: the tree
+was never tuned on wired timing.

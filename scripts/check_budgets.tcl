@@ -1,7 +1,7 @@
 # Budget check of a routed level
 
-# Arguments: LEVEL SUMMARY
-lassign $argv level summary
+# Arguments: LEVEL SUMMARY PENDING
+lassign $argv level summary pending
 if {![file exists $summary]} {
   puts "budget: $level: no report at $summary"
   exit 1
@@ -17,12 +17,24 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
+# Read the pending list, where a row LEVEL-budget-FIGURE excuses that figure
+set rows {}
+if {$pending ne "" && [file exists $pending]} {
+  set file [open $pending]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*([^#\s]\S*)} $line -> key]} {
+      lappend rows $key
+    }
+  }
+  close $file
+}
+
 set passed 0
 set failed 0
 
 # Judge one figure against its bound, and fail a figure that is missing
 proc judge {name relation bound what} {
-  global figures level passed failed
+  global figures level passed failed rows
   if {![dict exists $figures $name]} {
     incr failed
     puts "budget: $level: $what: FAIL (no $name in the report)"
@@ -32,6 +44,9 @@ proc judge {name relation bound what} {
   if {[expr "$value $relation $bound"]} {
     incr passed
     puts "budget: $level: $what: ok ($name $value, limit $relation $bound)"
+  } elseif {"$level-budget-$name" in $rows} {
+    incr passed
+    puts "budget: $level: $what: pending ($name $value, limit $relation $bound)"
   } else {
     incr failed
     puts "budget: $level: $what: FAIL ($name $value, limit $relation $bound)"

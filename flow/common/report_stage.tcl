@@ -13,7 +13,13 @@ if {$stage eq "cts"} {
 } elseif {$stage eq "grt"} {
   estimate_parasitics -global_routing
 } else {
+  # Pass the extraction to the timer through SPEF. Without it the timer sees
+  # no wires, reads the routed clock about 100 ps early at SS and shows hold
+  # misses on the port paths that are not there.
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file rootname $::env(RESULTS_DIR)/$::env(STAGE_ODB)].spef
+  write_spef $spef
+  read_spef $spef
 }
 
 # Read the constraints again, once the wires are known, so that the port
