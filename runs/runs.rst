@@ -174,3 +174,14 @@ Each run's record, where it has one, is named in the last column.
      - 0
      - 42,207
      - slice_route.rst
+   * - top-place-7
+     - 6eea2d8
+     - goldfield_acl
+     - placement, views of slice-route-22
+     - +40.9
+     - 0
+     - n/a before the tree
+     - n/a
+     - n/a
+     - 16,106
+     - none
