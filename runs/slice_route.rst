@@ -11,7 +11,7 @@ slice-cts-3), and runs 14 to 21 slice-route-N in the run table.
 .. code-block:: text
 
    run  change                                    stage   WNS SS   hold FF  overflow (M6)  notes
-   0    as handed over                            trial   -27.6    -18.1    3108 (2218)    1,238,453 um of wire
+   0    placement of slice-place-1                trial   -27.6    -18.1    3108 (2218)    1,238,453 um of wire
    1    SRAM order by chunk, pins by chunk        trial   +10.9    -17.4    1670 (388)     1,077,084 um
    2    PLACE_DENSITY 0.70 -> 0.40                trial   +2.6     -17.2    29 (2)         1,123,606 um
    3    tree, SRAM branch, flop root delays       cts     +10.5    +8.0     -              hold cells 8.19% of area
@@ -34,7 +34,7 @@ slice-cts-3), and runs 14 to 21 slice-route-N in the run table.
 
 Run 0 to 1: cause of the M6 crowding
 ------------------------------------
-The trial route of the handed-over placement had 3,108 overflowing edges,
+The trial route of the slice-place-1 placement had 3,108 overflowing edges,
 2,218 of them on M6 over the upper SRAM row between x 100 and 175 um. Of
 the 1,861 nets with an M6 guide longer than 3 um there, 763 ended on SRAM
 write-data pins and 494 on read-data pins, and only about 80 on slice
