@@ -30,7 +30,7 @@ endif
 SIGNOFF_DIR ?= signoff
 early_input = $(if $(filter $(1),$(LEVELS)),build/$(1)/$(1)_placed.def,build/synth_$(1)/$(1).v)
 
-.PHONY: synth floorplan place equiv targets signoff ci clean acl_slice-budgets
+.PHONY: synth floorplan place equiv targets signoff ci clean acl_slice-budgets picture
 synth: $(addsuffix -synth,$(LEVELS))
 floorplan: $(addsuffix -floorplan,$(LEVELS))
 place: $(addsuffix -place,$(LEVELS))
@@ -47,6 +47,12 @@ sources-%:
 
 early-%: place
 	signoff run $(SIGNOFF_DIR)/$*.toml -j 8 --early $(call early_input,$*) --out build/signoff/$*.early
+
+# Layout picture of the placed top, committed as doc/images/goldfield_acl_placed.png
+picture: goldfield_acl-place
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/goldfield_acl/goldfield_acl_placed.def \
+	  PICTURE_LEFS=build/acl_slice/views/acl_slice.lef PICTURE_OUT=doc/images/goldfield_acl_placed.png \
+	  PICTURE_WIDTH=720 openroad -no_init -exit scripts/picture.tcl
 
 # Budgets that sign-off does not measure, on the routed slice
 acl_slice-budgets: acl_slice-route
