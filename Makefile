@@ -16,10 +16,16 @@ CHECK_STAGE_acl_slice := route
 
 include tools/flow.mk
 -include tools/sim.mk
+-include tools/scan.mk
 -include tools/top.mk
+include mk/floorplan.mk
 
 # Checks of every level's last stage
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_CHECKS,$(level))))
+
+# Scan shift through the routed netlists
+scan-shift-acl_slice: acl_slice-final
+scan-shift-goldfield_acl: goldfield_acl-final
 
 # The top is built around the slice's views
 ifneq ($(filter goldfield_acl,$(LEVELS)),)
@@ -59,7 +65,7 @@ acl_slice-budgets: acl_slice-route
 	@tclsh scripts/check_budgets.tcl acl_slice $(call REPORTS,acl_slice)/route_summary.txt signoff/pending
 
 ci: $(addprefix sources-,$(SIGNOFF_LEVELS)) bench-xcheck $(addsuffix -flow-check,$(LEVELS)) equiv \
-  $(addprefix early-,$(SIGNOFF_LEVELS)) targets acl_slice-budgets
+  $(addprefix early-,$(SIGNOFF_LEVELS)) targets acl_slice-budgets scan-shift-acl_slice floorplan-check floorplan-check-cases
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level) build/synth_$(level) build/signoff/$(level) build/signoff/$(level).*)
