@@ -18,6 +18,7 @@ include tools/flow.mk
 -include tools/sim.mk
 -include tools/scan.mk
 -include tools/top.mk
+-include tools/flat.mk
 include mk/floorplan.mk
 
 # Checks of every level's last stage
@@ -36,7 +37,7 @@ endif
 SIGNOFF_DIR ?= signoff
 early_input = $(if $(filter $(1),$(LEVELS)),build/$(1)/$(1)_placed.def,build/synth_$(1)/$(1).v)
 
-.PHONY: synth floorplan place equiv targets signoff ci clean acl_slice-budgets picture
+.PHONY: synth floorplan place equiv targets signoff ci clean acl_slice-budgets picture bump-sources
 synth: $(addsuffix -synth,$(LEVELS))
 floorplan: $(addsuffix -floorplan,$(LEVELS))
 place: $(addsuffix -place,$(LEVELS))
@@ -53,6 +54,11 @@ sources-%:
 
 early-%: place
 	signoff run $(SIGNOFF_DIR)/$*.toml -j 8 --early $(call early_input,$*) --out build/signoff/$*.early
+
+# Bump feed points of the top's drop analysis, from the die that the slice outline gives
+bump-sources: build/acl_slice/views/acl_slice.lef
+	python3 scripts/bump_sources.py --die $$(tclsh flow/goldfield_acl/outline.tcl $< | cut -d' ' -f3,4) \
+	  --out signoff/goldfield_acl_bumps.toml
 
 # Layout picture of the placed top, committed as doc/images/goldfield_acl_placed.png
 picture: goldfield_acl-place
