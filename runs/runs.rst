@@ -185,3 +185,14 @@ Each run's record, where it has one, is named in the last column.
      - n/a
      - 16,106
      - none
+   * - slice-route-23
+     - this commit
+     - acl_slice
+     - detailed route, clock tree retuned on extracted wires
+     - +5.5
+     - 0
+     - +10.5 (+27.2 at SS)
+     - n/a
+     - 0
+     - 40,505
+     - slice_clock.rst

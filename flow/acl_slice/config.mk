@@ -14,6 +14,7 @@ export SDC_FILE        = $(PROJECT_DIR)/constraints/acl_slice_func.sdc
 # Libraries and corners, setup at SS and hold at SS and FF
 export ASAP7_USE_VT    = LVT RVT SLVT
 export SRAM_MASTER     = fakeram_256x$(SLOTS)
+export REPORT_MACRO_MASTERS = $(SRAM_MASTER)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MASTER).lib
 export CORNER          = WC
@@ -87,18 +88,25 @@ export SCAN_EXCLUDE          =
 
 # Clock tree from the port, which is the slice's tap. The SRAM clock pins
 # are taken off the clock net for the tree and get a branch of their own
-# after it, so that they lead the flops by at least 50 ps at FF. The delay
-# counts were set from extraction after routing (sram_clock.tcl).
+# after it, so that they lead the flops at FF. The flop tree's root carries
+# delay cells for that lead, and each costs about 25 ps of insertion at SS:
+# with two, the tap-to-flop insertion is 317 ps against 320 and the lead
+# 44 ps against 50, and a third met the lead at 340 ps of insertion. The
+# lower row's branch is wire-bound, so it is routed at double width and
+# spacing, and the clock gates take the fast flavor (run slice-route-23).
 export PRE_CTS_TCL            = $(SLICE_DIR)/sram_clock_detach.tcl
-export CTS_ARGS               = -max_skew 30 -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+export CLOCK_GATE_CELL        = ICGx1_ASAP7_75t_SL
+export CTS_ARGS               = -max_skew 30 -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -root_buf BUFx16f_ASAP7_75t_SL -repair_clock_nets
 export CLOCK_BRANCH_TCL       = $(SLICE_DIR)/sram_clock.tcl
 export SRAM_CLOCK_ROOT_CELL   = BUFx16f_ASAP7_75t_SL
 export SRAM_CLOCK_CELL        = BUFx12f_ASAP7_75t_SL
 export SRAM_CLOCK_DELAY_CELL  = BUFx4_ASAP7_75t_L
 export SRAM_CLOCK_FAST_CORNER = BC
-export SRAM_CLOCK_UPPER_DELAYS = 3
-export SRAM_CLOCK_FLOP_DELAYS  = 3
+export SRAM_CLOCK_UPPER_DELAYS = 2
+export SRAM_CLOCK_FLOP_DELAYS  = 2
+export SRAM_CLOCK_NDR          = 1
+export SRAM_CLOCK_LOWER_MOUTH  = 1
 
 # Repair after the tree, with the constraints read again (FLOW_SDC, because
 # the flow unsets SDC_FILE by then)
@@ -115,6 +123,7 @@ export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
 export PRE_GLOBAL_ROUTE_TCL  = $(SLICE_DIR)/global_route.tcl
 export GRT_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.20 M5 0.15 M6 0.20
+export CLOCK_LAYERS          = M5-M6
 
 # Repair on extracted wires after detailed routing
 export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/repair_route.tcl

@@ -4,9 +4,9 @@
 # shrink at FF, so the SRAM clock pins are clocked ahead of the flops by a
 # shallow branch from the clock port: a root at the port, one driver for
 # each half of a row and one leaf in each pin channel. The lower row's pins
-# lie at the far edge, so their halves hang on a trunk buffer in the band,
-# and each of their channels gets a buffer at its mouth, which keeps every
-# wire of the branch short and its delay in the cells, as in the flop tree.
+# lie at the far edge, so their halves hang on a trunk buffer in the band.
+# Their leaves stand at the channel mouths, or behind a buffer there where
+# SRAM_CLOCK_LOWER_MOUTH is set, which was a cell too slow for the lead at FF.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -108,11 +108,14 @@ foreach row {upper lower} {
     foreach name $members {
       set group [dict get $groups $name]
       set from $driver
-      if {$row eq "lower"} {
-        set from [branch_buffer $block ${name}_mouth $::env(SRAM_CLOCK_CELL) [dict get $group x] [expr {$band_bottom + 1.5}] $driver]
-      }
       set step [expr {$row eq "upper" ? -2.5 : 2.5}]
-      set leaf [branch_buffer $block $name $::env(SRAM_CLOCK_CELL) [dict get $group x] [expr {[dict get $group y] + $step}] $from]
+      set leaf_y [expr {[dict get $group y] + $step}]
+      if {$row eq "lower" && $::env(SRAM_CLOCK_LOWER_MOUTH)} {
+        set from [branch_buffer $block ${name}_mouth $::env(SRAM_CLOCK_CELL) [dict get $group x] [expr {$band_bottom + 1.5}] $driver]
+      } elseif {$row eq "lower"} {
+        set leaf_y [expr {$band_bottom + 1.5}]
+      }
+      set leaf [branch_buffer $block $name $::env(SRAM_CLOCK_CELL) [dict get $group x] $leaf_y $from]
       foreach term [dict get $group pins] {
         $term connect $leaf
       }
@@ -189,6 +192,16 @@ detailed_placement
 estimate_parasitics -placement
 puts [format "sram clock: %d delay buffers, SRAMs lead the mean flop by %.1f ps at %s by the estimate" $delays \
   [expr {[clock_arrival $flop_pins $fast mean] - [clock_arrival $sram_pins $fast max]}] $fast]
+
+# Route the branch at double width and spacing, because its long wires to
+# the lower row set most of its delay at FF
+if {[info exists ::env(SRAM_CLOCK_NDR)] && $::env(SRAM_CLOCK_NDR)} {
+  create_ndr -name sram_clock_wide -width {*2} -spacing {*2}
+  foreach net [get_nets sram_clock_*] {
+    assign_ndr -ndr sram_clock_wide -net [get_full_name $net]
+  }
+  puts "sram clock: [llength [get_nets sram_clock_*]] nets at double width and spacing"
+}
 
 # Keep the repairs off the branch and the flop delays
 set_dont_touch [get_nets {sram_clock_* flop_clock_delay_*}]

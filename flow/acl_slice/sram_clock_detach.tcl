@@ -15,3 +15,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "sram clock: $detached SRAM clock pins taken off the tree"
+
+
+# Swap the clock gates
+source [file join [file dirname [info script]] ../common/clock_gate_swap.tcl]

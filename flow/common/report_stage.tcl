@@ -55,7 +55,7 @@ proc clock_arrivals {pins corner} {
 set flops [get_pins -of_objects [get_cells [all_registers -edge_triggered] -filter "ref_name !~ ICG*"] -filter "name == CLK"]
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock] && [string match $::env(REPORT_MACRO_MASTERS) [[$inst getMaster] getName]]} {
     foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
       if {[sta::is_clock $pin]} {
         lappend macros $pin
@@ -147,3 +147,8 @@ if {$stage ne "cts" && $stage ne "grt"} {
 }
 close $out
 puts "report: [string trim [read [open $report]]]"
+
+# Level's own stage report
+if {[info exists ::env(STAGE_REPORT_TCL)] && $::env(STAGE_REPORT_TCL) ne ""} {
+  source $::env(STAGE_REPORT_TCL)
+}
