@@ -79,8 +79,39 @@ goldfield_acl-place: goldfield_acl-floorplan
 	      PLACED_DEF=$(TOP_DEF) PLACED_NETLIST=$(TOP_NETLIST) && \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/goldfield_acl/placed.tcl RUN_LOG_NAME_STEM=3_9_placed'
 
+# Clock tree, routing and the final layout with the slices merged in
+TOP_STAGE_REPORT = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=$(2)_summary \
+  STAGE=$(1) STAGE_ODB=$(2).odb STAGE_SDC=$(2).sdc
+TOP_STAGE_INPUTS := $(wildcard flow/goldfield_acl/*) $(wildcard flow/common/*)
+SLICE_REPORT := $(call REPORTS,acl_slice)/route_summary.txt
+SLICE_GDS := $(call RESULTS,acl_slice)/6_final.gds
+
+goldfield_acl-cts: goldfield_acl-place
+	@$(STAGE_RUN) goldfield_acl-cts $(TOP_DIR)/cts.stamp $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc \
+	  -- $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_SDC) $(SLICE_REPORT) $(TOP_STAGE_INPUTS) -- \
+	  bash -o pipefail -c '$(TOP_ORFS) SLICE_CLOCK_REPORT=$(SLICE_REPORT) do-cts && \
+	    $(call TOP_STAGE_REPORT,cts,4_cts) SLICE_CLOCK_REPORT=$(SLICE_REPORT)'
+
+goldfield_acl-grt: goldfield_acl-cts
+	@$(STAGE_RUN) goldfield_acl-grt $(TOP_DIR)/grt.stamp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc \
+	  -- $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_STAGE_INPUTS) -- \
+	  bash -o pipefail -c '$(TOP_ORFS) do-grt && $(call TOP_STAGE_REPORT,grt,5_1_grt) SLICE_CLOCK_REPORT=$(SLICE_REPORT)'
+
+goldfield_acl-route: goldfield_acl-grt
+	@$(STAGE_RUN) goldfield_acl-route $(TOP_DIR)/route.stamp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
+	  -- $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_STAGE_INPUTS) -- \
+	  bash -o pipefail -c '$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	    $(call TOP_STAGE_REPORT,route,5_route) SLICE_CLOCK_REPORT=$(SLICE_REPORT)'
+
+goldfield_acl-final: goldfield_acl-route
+	@$(STAGE_RUN) goldfield_acl-final $(TOP_DIR)/final.stamp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def \
+	  $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
+	  -- $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(SLICE_GDS) $(TOP_STAGE_INPUTS) -- \
+	  bash -o pipefail -c '$(TOP_ORFS) SLICE_GDS=$(SLICE_GDS) do-finish && $(TOP_ORFS) SLICE_GDS=$(SLICE_GDS) do-gds'
+
 # Constraints and taps before routing
 goldfield_acl-early: goldfield_acl-place
 	signoff run $(TOP_SIGNOFF) -j $(TOP_THREADS) --early $(TOP_DEF) --out $(BUILD_DIR)/signoff/goldfield_acl.early
 
-.PHONY: goldfield_acl-synth goldfield_acl-floorplan goldfield_acl-place goldfield_acl-early
+.PHONY: goldfield_acl-synth goldfield_acl-floorplan goldfield_acl-place goldfield_acl-cts goldfield_acl-grt \
+  goldfield_acl-route goldfield_acl-final goldfield_acl-early
