@@ -73,8 +73,10 @@ set_input_delay {*}$fabric_edge -min 0 [get_ports scan_en] -add_delay
 # rst_n and ahb_hresetn assert asynchronously and reach only the clear pins of their two-flop reset synchronizers.
 # Their release is bounded to one core period, which both synchronizers meet beside their pins. Each also gets a
 # zero input delay on its own clock, so that no input is left without one, while the bound below sets the limit.
-set_input_delay {*}$core_edge 0 [get_ports rst_n]
-set_input_delay {*}$fabric_edge 0 [get_ports ahb_hresetn]
+# The delay counts from the clock edge and not from the registers' mean arrival, because the bound is taken from
+# the pin and the top's registers arrive as late as the slices' after the tree.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ahb_hclk 0 [get_ports ahb_hresetn]
 set_max_delay 709 -ignore_clock_latency -from [get_ports {rst_n ahb_hresetn}]
 # Leave reset hold unchecked, because the second synchronizer flop takes an early release
 set_false_path -hold -from [get_ports {rst_n ahb_hresetn}]

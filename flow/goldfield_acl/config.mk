@@ -15,6 +15,7 @@ export LEVEL_SDC = $(SDC_FILE)
 # Slice views
 # The slice abstract and its timing views come from the slice flow, one view for each corner.
 SLICE_LEF ?= $(PROJECT_DIR)/build/acl_slice/views/acl_slice.lef
+SLICE_GDS ?= $(PROJECT_DIR)/build/acl_slice/results/asap7/acl_slice/base/6_final.gds
 SLICE_LIB_SLOW ?= $(PROJECT_DIR)/build/acl_slice/views/acl_slice_slow.lib
 SLICE_LIB_FAST ?= $(PROJECT_DIR)/build/acl_slice/views/acl_slice_fast.lib
 export ADDITIONAL_LEFS += $(SLICE_LEF)
@@ -66,3 +67,48 @@ export PLACE_DENSITY = 0.45
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/repair_place.tcl
 export PLACE_MAX_WIRE = 300
+
+# Clock tree
+# htree.tcl builds the core clock's H-tree from the floorplan and hangs the top's registers off its nodes on
+# branches that the tree builder fills. After the tree, htree_balance.tcl delays each branch to the slices' mean
+# register arrival, read from the routed slice's report, and timing is repaired with the constraints read again.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/htree.tcl
+export HTREE_CLOCK = clk
+export HTREE_SLICE_PATTERN = u_slice_*
+export HTREE_NODE_CELL = BUFx16f_ASAP7_75t_SL
+export HTREE_TAP_CELL = BUFx12f_ASAP7_75t_SL
+export HTREE_BRANCH_CELL = BUFx12f_ASAP7_75t_SL
+export HTREE_OTHER_CLOCKS = ahb_hclk
+export HTREE_CTS_ARGS = -max_skew 20 -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/repair_cts.tcl
+export FLOW_SDC := $(SDC_FILE)
+export CLOCK_BRANCH_TCL = $(TOP_FLOW_DIR)/htree_balance.tcl
+export SLICE_CLOCK_REPORT ?= $(PROJECT_DIR)/build/acl_slice/reports/asap7/acl_slice/base/route_summary.txt
+export HTREE_SLICE_CORNERS = slow:WC fast:BC
+export HTREE_DELAY_CELL = BUFx4_ASAP7_75t_L
+export HTREE_DELAY_STEP_SLOW = 28
+export HTREE_DELAY_STEP_FAST = 16
+export HTREE_MAX_DELAYS = 24
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+# The tree's upper nets go on M6 and M7 above the spine and the middle channel. M6 is the slices' top layer, so
+# over a slice only M7 is free to the top.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+export CLOCK_LAYERS = M6-M7
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/repair_route.tcl
+export ROUTED_SETUP_MARGIN = 5
+export ROUTED_HOLD_MARGIN = 5
+
+# Final layout
+# The slices' routed GDS is merged into the top's.
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
+
+# Stage reports
+# The top holds no SRAM, and the H-tree report follows each stage's own report.
+export REPORT_MACRO_MASTERS = fakeram*
+export STAGE_REPORT_TCL = $(TOP_FLOW_DIR)/htree_report.tcl
