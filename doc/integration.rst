@@ -151,7 +151,9 @@ as an ideal source at the nominal voltage, fed into its strap at three
 points under a 16 um pad. This grid is an assumption for the drop
 analysis only. If your bump map differs, the top's 2% share of the 3%
 limit must be checked again with it. The SRAMs alone draw 446 mA (208
-at 1.5 mW), about 1.4 mA for each of the 324 VDD bumps.
+at 1.5 mW), about 1.3 mA for each of the 351 VDD bumps. The feed points
+are listed in the top's sign-off configuration, written by ``make
+bump-sources`` from the die size.
 
 Hand-off views
 --------------

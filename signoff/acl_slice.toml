@@ -2,10 +2,11 @@
 include = "signoff/acl_slice.limits.toml"
 design = "designs/acl_slice.json"
 
-# Layout of the last stage that the flow has built
+# Routed layout
 [files]
 synth = "build/synth_acl_slice/acl_slice.v"
-def = "build/acl_slice/acl_slice_placed.def"
+def = "build/acl_slice/results/asap7/acl_slice/base/6_final.def"
+gds = "build/acl_slice/results/asap7/acl_slice/base/6_final.gds"
 
 # Modes, each with its own constraints
 [[mode]]
@@ -39,6 +40,10 @@ output_pct = [0.0, 40.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# Each SRAM counts at 1.5 mW, as the specification's drop budget takes it
+[power]
+macro_mw.fakeram_256x128 = 1.5
 
 # Chunk SRAM, simulated with the replace-write model
 [[macro]]

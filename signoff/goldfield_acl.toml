@@ -1,11 +1,12 @@
 # Goldfield-ACL top, with eight acl_slice partitions
-include = "signoff/goldfield_acl.limits.toml"
+include = ["signoff/goldfield_acl.limits.toml", "signoff/goldfield_acl_bumps.toml"]
 design = "designs/goldfield_acl.json"
 
-# Layout of the last stage that the flow has built
+# Routed layout, with the slices merged into the GDS
 [files]
 synth = "build/goldfield_acl/synth/goldfield_acl.v"
-def = "build/goldfield_acl/goldfield_acl_placed.def"
+def = "build/goldfield_acl/results/asap7/goldfield_acl/base/6_final.def"
+gds = "build/goldfield_acl/results/asap7/goldfield_acl/base/6_final.gds"
 
 # Modes, each with its own constraints
 [[mode]]
@@ -20,6 +21,7 @@ sdc = ["constraints/goldfield_acl_shift.sdc"]
 [[macro]]
 name = "acl_slice"
 lef = "build/acl_slice/views/acl_slice.lef"
+gds = "build/acl_slice/results/asap7/acl_slice/base/6_final.gds"
 lib = { slow = "build/acl_slice/views/acl_slice_slow.lib", typical = "build/acl_slice/views/acl_slice_typical.lib", fast = "build/acl_slice/views/acl_slice_fast.lib" }
 
 # Chunk SRAM, simulated with the replace-write model
