@@ -20,6 +20,7 @@ include tools/flow.mk
 -include tools/top.mk
 -include tools/flat.mk
 include mk/floorplan.mk
+include mk/coverage.mk
 
 # Checks of every level's last stage
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_CHECKS,$(level))))
@@ -70,7 +71,7 @@ picture: goldfield_acl-place
 acl_slice-budgets: acl_slice-route
 	@tclsh scripts/check_budgets.tcl acl_slice $(call REPORTS,acl_slice)/route_summary.txt signoff/pending
 
-ci: $(addprefix sources-,$(SIGNOFF_LEVELS)) bench-xcheck $(addsuffix -flow-check,$(LEVELS)) equiv \
+ci: $(addprefix sources-,$(SIGNOFF_LEVELS)) $(addprefix coverage-,$(SIGNOFF_LEVELS)) bench-xcheck $(addsuffix -flow-check,$(LEVELS)) equiv \
   $(addprefix early-,$(SIGNOFF_LEVELS)) targets acl_slice-budgets scan-shift-acl_slice floorplan-check floorplan-check-cases
 
 clean:
