@@ -929,7 +929,7 @@ def clock_ports(results):
 def write_netlist_copies(design, paths, directory, broken=None):
     """Copies that name every cell by its simulation model"""
     copies = []
-    for path in paths:
+    for index, path in enumerate(paths):
         with open(path) as handle:
             text = handle.read()
         if design.aliases:
@@ -937,7 +937,8 @@ def write_netlist_copies(design, paths, directory, broken=None):
             text = pattern.sub(lambda match: match.group(1) + design.aliases[match.group(2)] + match.group(3), text)
         if broken and broken["path"] == path:
             text = rewire(text, broken)
-        copy = os.path.join(directory, os.path.basename(path))
+        # Number the copies, because every level's routed netlist has the same file name
+        copy = os.path.join(directory, f"{index}_{os.path.basename(path)}")
         with open(copy, "w") as handle:
             handle.write(f"// Simulation copy of {path}, written by scripts/scan_trace.py\n")
             handle.write(text)
