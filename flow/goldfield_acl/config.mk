@@ -75,7 +75,11 @@ export PLACE_MAX_WIRE = 300
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/htree.tcl
 export HTREE_CLOCK = clk
 export HTREE_SLICE_PATTERN = u_slice_*
+# Each node drives about 290 um of wire, which sets most of its delay. At double width the taps arrived at 307 ps
+# at SS on extracted wires, against 300 (run top-route-1), and BUFx24 nodes made them 23 ps later still at the tree
+# step, so the tree is routed at three times the width with BUFx16f nodes.
 export HTREE_NODE_CELL = BUFx16f_ASAP7_75t_SL
+export HTREE_WIDTH = 3
 export HTREE_TAP_CELL = BUFx12f_ASAP7_75t_SL
 export HTREE_BRANCH_CELL = BUFx12f_ASAP7_75t_SL
 export HTREE_OTHER_CLOCKS = ahb_hclk
@@ -87,9 +91,15 @@ export FLOW_SDC := $(SDC_FILE)
 export CLOCK_BRANCH_TCL = $(TOP_FLOW_DIR)/htree_balance.tcl
 export SLICE_CLOCK_REPORT ?= $(PROJECT_DIR)/build/acl_slice/reports/asap7/acl_slice/base/route_summary.txt
 export HTREE_SLICE_CORNERS = slow:WC fast:BC
-export HTREE_DELAY_CELL = BUFx4_ASAP7_75t_L
-export HTREE_DELAY_STEP_SLOW = 28
-export HTREE_DELAY_STEP_FAST = 16
+# Extraction made the taps 16 ps later than the estimate that the tree step reads, and the top's branches no later
+# (run top-route-1). The SLVT delay cell slows by 1.65 times from FF to SS, nearer the slices' own 1.53 than the LVT
+# cell's 1.73, which had left the top 49 ps early at FF. Aimed 16 ps later at both corners, the top's registers came
+# out 9 ps late at SS and 18 ps early at FF, and the latest at 662 ps against the 650 of the insertion budget
+# (run top-route-3), so the branches now aim at the slices' mean at SS and 24 ps later at FF.
+export HTREE_TARGET_OFFSETS = 0 24
+export HTREE_DELAY_CELL = BUFx4_ASAP7_75t_SL
+export HTREE_DELAY_STEP_SLOW = 36
+export HTREE_DELAY_STEP_FAST = 22
 export HTREE_MAX_DELAYS = 24
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10

@@ -4,7 +4,7 @@
 # spine between the slice rows and each slice's clock pin are found by
 # query. A trunk runs from the port up the middle channel to the spine
 # centre, and the tree branches west and east along the spine to one tap
-# buffer beside each slice's clock pin. Registers of the top hang off the
+# buffer beside each slice's clock pin, on wide wires. Registers of the top hang off the
 # nearest node of the tree on a branch of their own, which the tree builder
 # then fills, and htree_balance.tcl delays each branch to the slices' mean
 # register arrival after the tree is built.
@@ -78,7 +78,7 @@ foreach term [$clock_net getITerms] {
 
 # Make a tree buffer placed at a point, driven by a net, and its output net
 set ::htree_nodes {}
-create_ndr -name htree_wide -width {*2} -spacing {*2}
+create_ndr -name htree_wide -width "*$::env(HTREE_WIDTH)" -spacing {*2}
 proc tree_buffer {name master x y from} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -121,7 +121,7 @@ foreach side {west east} pair $half_columns {
   }
 }
 
-# Route the tree at double width and spacing
+# Route the tree wide, at double spacing
 foreach node $::htree_nodes {
   assign_ndr -ndr htree_wide -net [[lindex $node 3] getName]
 }

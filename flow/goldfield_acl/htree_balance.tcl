@@ -2,10 +2,10 @@
 
 # Each branch that htree.tcl hung off a node is delayed until its registers'
 # mean clock arrival meets the slices' mean register arrival, which is the
-# tap arrival plus the slice's own mean from its routed report. The delay
-# cells go at the branch buffer's input, one at a time, while a cell brings
-# the branch nearer the target at the slow corner and leaves the fast corner
-# no further than one cell's delay past it.
+# tap arrival plus the slice's own mean from its routed report, plus an
+# offset at each corner for what extraction adds to the taps and not to the
+# branches. The delay cells go at the branch buffer's input, one at a time,
+# while a cell brings the worse of the two corners nearer its target.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -43,16 +43,17 @@ if {[llength $tap_pins] != 8} {
   error "htree balance: found [llength $tap_pins] slice clock pins"
 }
 set target {}
-foreach corner [dict keys $slice_mean] {
+foreach corner [dict keys $slice_mean] offset $::env(HTREE_TARGET_OFFSETS) {
   set taps [mean_arrival $tap_pins $corner]
-  dict set target $corner [expr {$taps + [dict get $slice_mean $corner]}]
+  dict set target $corner [expr {$taps + [dict get $slice_mean $corner] + $offset}]
   puts [format "htree balance: at %s, taps %.1f ps, slice registers %.1f ps" $corner $taps [dict get $target $corner]]
 }
 lassign [dict keys $slice_mean] slow fast
 
-# Registers below a branch, through the tree and its clock gates
-proc branch_registers {net} {
-  set pins {}
+# Registers below a branch, through the tree and its clock gates, grouped by
+# the net that clocks them
+proc branch_groups {net} {
+  set groups {}
   set nets [list $net]
   while {[llength $nets]} {
     set next {}
@@ -65,40 +66,52 @@ proc branch_registers {net} {
             lappend next [get_full_name [get_nets -of_objects $out]]
           }
         } elseif {[regexp {^(DFF|SDF)} $master]} {
-          lappend pins $pin
+          dict lappend groups $net $pin
         }
       }
     }
     set nets $next
   }
-  if {![llength $pins]} {
+  if {![dict size $groups]} {
     error "htree balance: no register below $net"
   }
-  return $pins
+  return $groups
+}
+
+# Latest group mean of a branch at a corner
+proc latest_group {groups corner} {
+  set latest {}
+  dict for {net pins} $groups {
+    lappend latest [mean_arrival $pins $corner]
+  }
+  return [tcl::mathfunc::max {*}$latest]
 }
 
 # Delay each branch
-# A cell is added while the slow corner is still early by more than half a
-# cell and the fast corner would not end more than half a cell late.
+# The branch is delayed until its latest group of registers, most often one
+# behind a clock gate, meets the target. A cell is added while it brings the
+# worse of the two corners nearer.
 set delays 0
+set step_slow $::env(HTREE_DELAY_STEP_SLOW)
+set step_fast $::env(HTREE_DELAY_STEP_FAST)
+set all_groups {}
 foreach buffer [get_cells htree_branch_*_buffer] {
   set name [get_full_name $buffer]
   set net [get_full_name [get_nets -of_objects [get_pins $name/Y]]]
-  set pins [branch_registers $net]
-  set step_slow $::env(HTREE_DELAY_STEP_SLOW)
-  set step_fast $::env(HTREE_DELAY_STEP_FAST)
-  set early_slow [expr {[dict get $target $slow] - [mean_arrival $pins $slow]}]
-  set early_fast [expr {[dict get $target $fast] - [mean_arrival $pins $fast]}]
+  set groups [branch_groups $net]
+  set early_slow [expr {[dict get $target $slow] - [latest_group $groups $slow]}]
+  set early_fast [expr {[dict get $target $fast] - [latest_group $groups $fast]}]
   set count 0
-  while {$early_slow > $step_slow / 2 && $early_fast > $step_fast / 2 && $count < $::env(HTREE_MAX_DELAYS)} {
+  while {$count < $::env(HTREE_MAX_DELAYS) &&
+         max(abs($early_slow - $step_slow), abs($early_fast - $step_fast)) < max(abs($early_slow), abs($early_fast))} {
     set node_net [get_nets -of_objects [get_pins $name/A]]
     unset_dont_touch $node_net
     insert_buffer -buffer_cell $::env(HTREE_DELAY_CELL) -load_pins [get_pins $name/A] \
       -buffer_name ${name}_delay_$count -net_name ${name}_delay_$count
     set_dont_touch $node_net
     estimate_parasitics -placement
-    set slow_now [expr {[dict get $target $slow] - [mean_arrival $pins $slow]}]
-    set fast_now [expr {[dict get $target $fast] - [mean_arrival $pins $fast]}]
+    set slow_now [expr {[dict get $target $slow] - [latest_group $groups $slow]}]
+    set fast_now [expr {[dict get $target $fast] - [latest_group $groups $fast]}]
     set step_slow [expr {max(1.0, $early_slow - $slow_now)}]
     set step_fast [expr {max(1.0, $early_fast - $fast_now)}]
     set early_slow $slow_now
@@ -106,10 +119,63 @@ foreach buffer [get_cells htree_branch_*_buffer] {
     incr count
   }
   incr delays $count
-  puts [format "htree balance: %s, %d registers, %d delay cells, %.1f ps early at %s and %.1f ps at %s" \
-    $name [llength $pins] $count $early_slow $slow $early_fast $fast]
+  set all_groups [dict merge $all_groups $groups]
+  puts [format "htree balance: %s, %d groups of registers, %d delay cells, latest group %.1f ps early at %s and %.1f ps at %s" \
+    $name [dict size $groups] $count $early_slow $slow $early_fast $fast]
+}
+
+# Delay each earlier group of registers
+# The tree builder does not balance the nets behind the clock gates against
+# the rest of a branch when it is given the nets, so the registers that hang
+# on the branch's own tree came out up to 140 ps ahead of those behind a gate
+# (run top-route-2). Each group that is early gets a chain of delay cells in
+# front of its clock pins, counted from the cell delays measured above.
+set skew_cells 0
+dict for {net pins} $all_groups {
+  set early_slow [expr {[dict get $target $slow] - [mean_arrival $pins $slow]}]
+  set early_fast [expr {[dict get $target $fast] - [mean_arrival $pins $fast]}]
+  set count 0
+  while {max(abs($early_slow - ($count + 1) * $step_slow), abs($early_fast - ($count + 1) * $step_fast)) <
+         max(abs($early_slow - $count * $step_slow), abs($early_fast - $count * $step_fast))} {
+    incr count
+  }
+  if {$count} {
+    puts [format "htree balance: %s, %d registers, %.1f ps early at %s and %.1f ps at %s, %d delay cells" \
+      $net [llength $pins] $early_slow $slow $early_fast $fast $count]
+  }
+  set loads $pins
+  for {set index 0} {$index < $count} {incr index} {
+    set label htree_skew_${skew_cells}
+    insert_buffer -buffer_cell $::env(HTREE_DELAY_CELL) -load_pins $loads -buffer_name $label -net_name ${label}_net
+    # Chain the next cell ahead of this one, found as the driver of the loads,
+    # because insert_buffer appends a number to the name that it is given
+    set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
+    set loads [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    if {[llength $loads] != 1} {
+      error "htree balance: no single input ahead of [get_full_name $driver]"
+    }
+    incr skew_cells
+  }
+}
+estimate_parasitics -placement
+set spread {}
+dict for {net pins} $all_groups {
+  foreach corner [list $slow $fast] {
+    set offset [expr {[mean_arrival $pins $corner] - [dict get $target $corner]}]
+    dict lappend spread $corner $offset
+    if {abs($offset) > 40} {
+      puts [format "htree balance: %s, %d registers, %.1f ps from the target at %s" $net [llength $pins] $offset $corner]
+    }
+  }
+}
+foreach corner [list $slow $fast] {
+  puts [format "htree balance: at %s, %d groups of registers from %.1f to %.1f ps of the target" $corner \
+    [dict size $all_groups] [tcl::mathfunc::min {*}[dict get $spread $corner]] [tcl::mathfunc::max {*}[dict get $spread $corner]]]
 }
 set_dont_touch [get_cells htree_branch_*]
+if {$skew_cells} {
+  set_dont_touch [get_cells htree_skew_*]
+}
 detailed_placement
 estimate_parasitics -placement
-puts "htree balance: $delays delay cells in all"
+puts "htree balance: $delays delay cells on the branches, $skew_cells on groups of registers"

@@ -71,3 +71,23 @@ foreach {name anchor rows least_width patterns} $regions {
     puts [format "regions.tcl: %s holds %d registers (%.1f um2) in x %.2f to %.2f, y %.2f to %.2f" \
         $name [llength $members] $area $left $right $low $high]
 }
+
+# Keep the middle channel's mouth clear
+# About 1,000 nets of the header and result trunk turn from the middle channel into the spine there. With cells
+# at the mouth (100 in a 6 um square), global routing overflowed at 140% of capacity and detailed routing left 400
+# violations. Kept out of the spine by a soft blockage alone, 57 cells, mostly inverters, were then legalized into
+# the top of the channel, whose vertical tracks overflowed in turn. The top 20 um of the channel are therefore
+# closed to cells but for 2 um along each slice, where the rows' end caps stand, and the spine beside the mouth
+# gets a soft blockage.
+set mouth_x [lindex $channel_x 1]
+set channel_half [expr {$channel_width / 2.0}]
+set mouth_half_width [expr {$channel_half + 12.0}]
+odb::dbBlockage_create $block \
+    [expr {round(($mouth_x - $channel_half + 2.0) * $dbu)}] [expr {round(([lindex $spine_y 0] - 20.0) * $dbu)}] \
+    [expr {round(($mouth_x + $channel_half - 2.0) * $dbu)}] [expr {round([lindex $spine_y 0] * $dbu)}]
+set mouth [odb::dbBlockage_create $block \
+    [expr {round(($mouth_x - $mouth_half_width) * $dbu)}] [expr {round([lindex $spine_y 0] * $dbu)}] \
+    [expr {round(($mouth_x + $mouth_half_width) * $dbu)}] [expr {round(([lindex $spine_y 0] + 8.0) * $dbu)}]]
+$mouth setSoft
+puts [format "regions.tcl: middle channel closed to cells from y %.2f, its mouth kept clear in x %.2f to %.2f" \
+    [expr {[lindex $spine_y 0] - 20.0}] [expr {$mouth_x - $mouth_half_width}] [expr {$mouth_x + $mouth_half_width}]]

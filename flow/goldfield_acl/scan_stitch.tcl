@@ -274,6 +274,36 @@ dict for {chain flops} $top_chains {
     puts "scan_stitch.tcl: chain $chain has [llength $heads] pipeline flops in and [llength $tails] out"
 }
 
+# Buffer each scan input that meets a flop directly
+# Scan inputs whose chains start at the top have no load in the RTL, so the floorplan gave them no port buffer, and
+# chain 35 starts beside its port with no pipeline flop between.
+foreach bterm [$block getBTerms] {
+    if {![string match {scan_in\[*\]} [$bterm getName]]} {
+        continue
+    }
+    set port_net [$bterm getNet]
+    set loads [lmap term [$port_net getITerms] {
+        expr {[string match BUF* [[[$term getInst] getMaster] getName]] ? [continue] : $term}
+    }]
+    if {![llength $loads]} {
+        continue
+    }
+    set name "scan_in_buffer_[string map {[ "" ] ""} [$bterm getName]]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+    set net [odb::dbNet_create $block "${name}_y"]
+    foreach term $loads {
+        $term disconnect
+        $term connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    lassign [box_centre [$bterm getBBox]] x y
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {max($x, [$core xMin])}] [expr {min(max($y, [$core yMin]), [$core yMax] - 270)}]
+    $buffer setPlacementStatus PLACED
+    puts "scan_stitch.tcl: [$bterm getName] buffered ahead of [llength $loads] pins"
+}
+
 # Write the chain report
 # Every top flop that a chain lists inverts, and a slice chain adds its own flops between the two slice pins.
 set report [open $::env(SCAN_CHAIN_REPORT) w]
