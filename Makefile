@@ -18,6 +18,7 @@ include tools/flow.mk
 -include tools/sim.mk
 -include tools/scan.mk
 -include tools/top.mk
+FLAT_TOP_STAGE ?= final
 -include tools/flat.mk
 include mk/floorplan.mk
 include mk/coverage.mk
@@ -38,16 +39,25 @@ endif
 SIGNOFF_DIR ?= signoff
 early_input = $(if $(filter $(1),$(LEVELS)),build/$(1)/$(1)_placed.def,build/synth_$(1)/$(1).v)
 
-.PHONY: synth floorplan place equiv targets signoff ci clean acl_slice-budgets picture bump-sources
+.PHONY: synth floorplan place equiv targets signoff ci clean acl_slice-budgets picture bump-sources own-checks \
+  floorplan-check-routed
 synth: $(addsuffix -synth,$(LEVELS))
 floorplan: $(addsuffix -floorplan,$(LEVELS))
 place: $(addsuffix -place,$(LEVELS))
 equiv: $(addsuffix -equiv,$(LEVELS))
 targets: $(addsuffix -targets,$(TARGET_LEVELS))
 
-# Sign-off of every level, one run at a time, on what the flow has built so far
-signoff: place $(addsuffix -final,$(filter-out goldfield_acl,$(LEVELS)))
+# Sign-off of every level, one run at a time, then the checks of the routed levels that the sign-off command
+# does not make: budgets, scan shift, floorplan, flat timing and the clock tree across both levels
+signoff: $(addsuffix -final,$(LEVELS))
 	@$(foreach level,$(SIGNOFF_LEVELS),signoff run $(SIGNOFF_DIR)/$(level).toml --out build/signoff/$(level) &&) true
+	$(MAKE) -k own-checks
+
+own-checks: goldfield_acl-final acl_slice-budgets scan-shift-acl_slice scan-shift-goldfield_acl floorplan-check-routed flat-timing clock-report
+
+floorplan-check-routed: goldfield_acl-final
+	$(MAKE) floorplan-check-top FLOORPLAN_TOP_NEEDS= \
+	  FLOORPLAN_TOP_DEF=build/goldfield_acl/results/asap7/goldfield_acl/base/6_final.def
 
 # Continuous integration, one target a level so that make -k runs them all
 sources-%:

@@ -29,12 +29,25 @@ lib = { slow = "build/acl_slice/views/acl_slice_slow.lib", typical = "build/acl_
 name = "fakeram_256x128"
 model = ["rtl/sim/fakeram_256x128.sv"]
 
-# Scan chains are stitched in layout, so the functional bench holds scan_en at 0
+# Scan chains are stitched in layout, so the functional bench holds scan_en at 0. Layout also puts pipeline flops
+# between the scan ports and the slices' scan pins, which only the slices' chains read while shifting, so those
+# pins are held in the comparison.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice_*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted in layout, and the functional runs keep scan off"
+reason = "scan flops, chains and their pipeline flops are inserted in layout, and the functional runs keep scan off"
+
+# AHB-Lite signals that a slave with single-cycle, word-wide, error-free transfers has no use for
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "every transfer completes in one cycle with an OKAY response, as the interface document states for the register block"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[0]", "ahb_hsize[1]", "ahb_hsize[2]", "ahb_htrans[0]"]
+reason = "registers are 32 bits wide and word aligned, so the byte address and size are not decoded, and SEQ and NONSEQ transfers are served alike"
 
 # Command handshake between the fabric and core clocks
 [[crossing]]
