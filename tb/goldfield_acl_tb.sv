@@ -191,6 +191,11 @@ module goldfield_acl_tb;
   bit bubble_req_allowed;
   int bubble_req_grace;
 
+  // Granted bubbles that a pattern write can have used, counted at the port
+  int unsigned usable_bubbles;
+  bit usable_fill;
+  bit usable_write;
+
   always @(negedge rst_n) begin
     core_reset_unsampled = 1;
     expected.delete();
@@ -226,6 +231,19 @@ module goldfield_acl_tb;
     end
   end
 
+  // Follow the read, skip and write order of a pattern write over the cycle just sampled. The block
+  // sees a bubble only while seq_bubble_req is high, and an idle cycle never counts.
+  function automatic void count_usable_bubble();
+    if (!rst_n) return;
+    if (usable_fill) begin
+      usable_fill = 0;
+    end else if (seq_bubble_grant && !seq_hdr_valid && seq_bubble_req === 1'b1) begin
+      usable_bubbles++;
+      usable_fill = !usable_write;
+      usable_write = !usable_write;
+    end
+  endfunction
+
   function automatic header_t port_header();
     header_t header;
     header.src_prefix = seq_hdr_src_prefix;
@@ -257,6 +275,7 @@ module goldfield_acl_tb;
   endfunction
 
   function automatic string rule_text(result_t result);
+    if ($isunknown(result)) return $sformatf("unknown (hit %b, rule %b)", result.hit, result.rule);
     if (!result.hit) return "miss";
     return $sformatf("slice %0d slot %0d", result.rule[RULE_BITS-1 -: SLICE_BITS], result.rule[SLOT_BITS-1:0]);
   endfunction
@@ -278,14 +297,15 @@ module goldfield_acl_tb;
     results_checked++;
     if (seen.hit) results_hit++;
     if (entry.measured) measure_results++;
+    // Compare with ===, so that an unknown result fails in four-state simulation
     if (entry.window == 0 || entry.first == entry.second) begin
-      if (seen != entry.first)
+      if (seen !== entry.first)
         fail($sformatf("header of cycle %0d: result %s, expected %s (src %h dst %h ports %0d/%0d)",
                        entry.sent - 1, rule_text(seen), rule_text(entry.first), entry.header.src_prefix,
                        entry.header.dst_prefix, entry.header.src_port, entry.header.dst_port));
-    end else if (seen == entry.second) begin
+    end else if (seen === entry.second) begin
       window_switched[entry.window] = 1;
-    end else if (seen == entry.first) begin
+    end else if (seen === entry.first) begin
       if (window_switched.exists(entry.window))
         fail($sformatf("header of cycle %0d took the old epoch after a later one took the new", entry.sent - 1));
     end else begin
@@ -315,6 +335,7 @@ module goldfield_acl_tb;
         fail($sformatf("seq_bubble_req is %b with no WRITE_PATTERN running", seq_bubble_req));
       end
     end
+    count_usable_bubble();
     drive_sequencer();
   end
 
@@ -618,7 +639,12 @@ module goldfield_acl_tb;
     running = command;
     command_pending = 1;
     bubbles_at_go = granted_bubbles;
-    if (command.op == OP_WRITE_PATTERN) bubble_req_allowed = 1;
+    if (command.op == OP_WRITE_PATTERN) begin
+      bubble_req_allowed = 1;
+      usable_bubbles = 0;
+      usable_fill = 0;
+      usable_write = 0;
+    end
     if (command.op == OP_COMMIT) begin
       window_id++;
       window_open = 1;
@@ -679,6 +705,10 @@ module goldfield_acl_tb;
     if (code == RESULT_DONE || code == RESULT_REFUSED) begin
       if (command.op == OP_WRITE_PATTERN && code == RESULT_DONE && granted_bubbles - bubbles_at_go < 2 * WORDS)
         fail($sformatf("WRITE_PATTERN done after only %0d granted bubbles", granted_bubbles - bubbles_at_go));
+
+      // The count starts a few cycles before the engine does, so it never falls behind the engine's own
+      if (command.op == OP_WRITE_PATTERN && code == RESULT_DONE && usable_bubbles < 2 * WORDS)
+        fail($sformatf("WRITE_PATTERN done after only %0d usable granted bubbles", usable_bubbles));
       model_code = model.execute(command);
       if (model_code != code)
         fail($sformatf("model gives %s for %s, the block %s", result_name(model_code), command_text(command),
@@ -727,7 +757,10 @@ module goldfield_acl_tb;
       if (code !== 2'(want))
         fail($sformatf("%s: RESULT %s, expected %s", command_text(command), result_name(code), result_name(2'(want))));
       settle(command, code);
-      if (!command_quiet) progress($sformatf("%s: %s", command_text(command), result_name(code)));
+      if (!command_quiet && command.op == OP_WRITE_PATTERN)
+        progress($sformatf("%s: %s after %0d usable bubbles", command_text(command), result_name(code), usable_bubbles));
+      else if (!command_quiet)
+        progress($sformatf("%s: %s", command_text(command), result_name(code)));
       command_served = command_requests;
     end
   end
@@ -853,27 +886,32 @@ module goldfield_acl_tb;
   localparam logic [63:0] DST_48 = 64'hfd00_1234_5678_0000;
   localparam logic [63:0] DST_8 = 64'hfd00_0000_0000_0000;
 
+  // Slots spread over the slices and over the bits of the slot number
   task automatic load_lookup_tables();
     rule_fields_t fields;
     progress("loading the lookup tables");
     load_prefix(TABLE_SRC, at(0, 1), SRC_64, 64, 8'h15);
-    load_prefix(TABLE_SRC, at(2, 3), SRC_32, 32, 8'h12);
+    load_prefix(TABLE_SRC, at(3, 70), SRC_32, 32, 8'h10);
     load_prefix(TABLE_SRC, at(5, 0), SRC_64, 64, 8'h13);
-    load_prefix(TABLE_DST, at(1, 0), DST_48, 48, 8'h23);
-    load_prefix(TABLE_DST, at(7, 127), DST_8, 8, 8'h21);
+
+    // a class on the empty slot below the /32, which would turn the /32's class into the /64's if it leaked
+    run(make_command(OP_WRITE_ATTR, TABLE_SRC, at(3, 69), 8'h05), RESULT_DONE, 1);
+    load_prefix(TABLE_DST, at(1, 113), DST_48, 48, 8'h23);
+    load_prefix(TABLE_DST, at(2, 40), DST_8, 8, 8'h21);
     fields = any_fields();
     fields.dst_class = 8'h23;
     fields.next_header = 6;
     fields.dst_port = 443;
-    load_rule(at(1, 50), fields, 12'h800);
+    load_rule(at(1, 19), fields, 12'h800);
     fields.dst_class = ANY;
-    load_rule(at(1, 100), fields, 12'h800);
+    load_rule(at(1, 110), fields, 12'h800);
     fields.src_class = 8'h15;
-    load_rule(at(4, 2), fields, 12'h7ff);
+    load_rule(at(5, 8), fields, 12'h7ff);
     fields = any_fields();
     fields.src_class = 0;
     fields.dst_class = 0;
-    load_rule(at(6, 10), fields, 12'hfff);
+    fields.tcp_flags = 8'h10;
+    load_rule(at(6, 101), fields, 12'hfff);
     fields = any_fields();
     fields.dst_class = 8'h21;
     fields.next_header = 6;
@@ -907,25 +945,29 @@ module goldfield_acl_tb;
     result_t result;
     if (model.compress(TABLE_SRC, 64'h2001_0db8_0001_0002, model.epoch) != 8'h15)
       fail("model: the /64 in slice 0 must beat its copy in slice 5");
-    if (model.compress(TABLE_SRC, 64'h2001_0db8_0001_0003, model.epoch) != 8'h12) fail("model: /32 expected");
+    if (model.compress(TABLE_SRC, 64'h2001_0db8_0001_0003, model.epoch) != 8'h10) fail("model: /32 expected");
     if (model.compress(TABLE_DST, 64'hfd00_1234_5678_9999, model.epoch) != 8'h23) fail("model: dst /48 expected");
     if (model.compress(TABLE_DST, 64'hfd01_0000_0000_0000, model.epoch) != 8'h21) fail("model: dst /8 expected");
     if (model.compress(TABLE_DST, 64'h2001_0000_0000_0000, model.epoch) != 8'h00) fail("model: dst miss expected");
     header = make_directed(64'h2001_0db8_0001_0003, 64'hfd00_1234_5678_0001, 6, 443, 8'h10, 1);
     result = model.lookup(header, model.epoch);
-    if (result != {1'b1, RULE_BITS'(at(1, 50))}) fail($sformatf("model: tie within slice 1, got %s", rule_text(result)));
+    if (result != {1'b1, RULE_BITS'(at(1, 19))}) fail($sformatf("model: tie within slice 1, got %s", rule_text(result)));
     header.dst_prefix = 64'hfd99_0000_0000_0000;
     result = model.lookup(header, model.epoch);
-    if (result != {1'b1, RULE_BITS'(at(1, 100))}) fail($sformatf("model: tie across slices, got %s", rule_text(result)));
+    if (result != {1'b1, RULE_BITS'(at(1, 110))}) fail($sformatf("model: tie across slices, got %s", rule_text(result)));
     header.src_prefix = 64'h2001_0db8_0001_0002;
     result = model.lookup(header, model.epoch);
-    if (result != {1'b1, RULE_BITS'(at(4, 2))}) fail($sformatf("model: priority over slot, got %s", rule_text(result)));
+    if (result != {1'b1, RULE_BITS'(at(5, 8))}) fail($sformatf("model: priority over slot, got %s", rule_text(result)));
     header.dst_port = 80;
     result = model.lookup(header, model.epoch);
     if (result != {1'b1, RULE_BITS'(at(3, 127))}) fail($sformatf("model: dst class rule, got %s", rule_text(result)));
     header = make_directed(64'h3000_0000_0000_0000, 64'h2001_0000_0000_0000, 17, 80, 8'h10, 1);
     result = model.lookup(header, model.epoch);
-    if (result != {1'b1, RULE_BITS'(at(6, 10))}) fail($sformatf("model: double miss rule, got %s", rule_text(result)));
+    if (result != {1'b1, RULE_BITS'(at(6, 101))}) fail($sformatf("model: double miss rule, got %s", rule_text(result)));
+    header.tcp_flags = 8'h02;
+    result = model.lookup(header, model.epoch);
+    if (result.hit) fail($sformatf("model: ACK clear must miss, got %s", rule_text(result)));
+    header.tcp_flags = 8'h10;
     header.src_prefix = 64'h2001_0db8_7777_0000;
     result = model.lookup(header, model.epoch);
     if (result.hit) fail($sformatf("model: rule miss expected, got %s", rule_text(result)));
@@ -1006,11 +1048,11 @@ module goldfield_acl_tb;
     random_pct = 10;
 
     // remap the /48 to a new class and move its rule, both in the shadow epoch
-    load_prefix(TABLE_SRC, at(3, 1), SRC_48, 48, 8'h31);
+    load_prefix(TABLE_SRC, at(7, 61), SRC_48, 48, 8'h31);
     fields.src_class = 8'h31;
     load_rule(at(5, 6), fields, 20);
     load_rule(at(2, 2), fields, 15);
-    set_valid(TABLE_SRC, at(3, 1));
+    set_valid(TABLE_SRC, at(7, 61));
     clear_valid(TABLE_SRC, at(0, 5));
     set_valid(TABLE_RULE, at(5, 6));
     clear_valid(TABLE_RULE, at(0, 7));
@@ -1039,7 +1081,7 @@ module goldfield_acl_tb;
     commit();
     core_cycles(60);
     copy_valid();
-    clear_valid(TABLE_SRC, at(3, 1));
+    clear_valid(TABLE_SRC, at(7, 61));
     commit();
     core_cycles(60);
     progress($sformatf("%0d COMMIT windows, %0d saw the switch", window_id, window_switched.num()));
@@ -1052,13 +1094,13 @@ module goldfield_acl_tb;
     header_t header;
     fields = any_fields();
     fields.dst_port = 80;
-    load_rule(at(2, 40), fields, 1);
+    load_rule(at(2, 65), fields, 1);
     load_prefix(TABLE_SRC, at(5, 3), 64'h2001_0db8_0000_0000, 32, 8'h41);
     fields = any_fields();
     fields.src_class = 8'h41;
-    load_rule(at(2, 41), fields, 2);
-    set_valid(TABLE_RULE, at(2, 40));
-    set_valid(TABLE_RULE, at(2, 41));
+    load_rule(at(2, 54), fields, 2);
+    set_valid(TABLE_RULE, at(2, 65));
+    set_valid(TABLE_RULE, at(2, 54));
     set_valid(TABLE_SRC, at(5, 3));
     commit();
     for (int i = 0; i < 4; i++) begin
@@ -1080,18 +1122,18 @@ module goldfield_acl_tb;
     core_cycles(200);
 
     // free the slots in both epochs
-    clear_valid(TABLE_RULE, at(2, 40));
+    clear_valid(TABLE_RULE, at(2, 65));
     clear_valid(TABLE_SRC, at(5, 3));
     commit();
-    clear_valid(TABLE_RULE, at(2, 40));
+    clear_valid(TABLE_RULE, at(2, 65));
     clear_valid(TABLE_SRC, at(5, 3));
 
     // rewrite them with patterns that must clear bits of the old ones
     fields = any_fields();
     fields.dst_port = 443;
-    load_rule(at(2, 40), fields, 1);
+    load_rule(at(2, 65), fields, 1);
     load_prefix(TABLE_SRC, at(5, 3), 64'h2001_0cb9_0000_0000, 32, 8'h41);
-    set_valid(TABLE_RULE, at(2, 40));
+    set_valid(TABLE_RULE, at(2, 65));
     set_valid(TABLE_SRC, at(5, 3));
     commit();
     progress("rewritten slots live");
@@ -1166,13 +1208,14 @@ module goldfield_acl_tb;
     expect_read(REG_VALUE0, 32'hcafe_f00d, "VALUE0 after transfers that do not start");
     progress("registers checked");
 
-    // one valid rule and one valid source slot
+    // one valid rule and the source slot whose class it needs
     fields = any_fields();
+    fields.src_class = 8'h33;
     fields.dst_port = 22;
     load_rule(at(1, 1), fields, 5);
-    load_prefix(TABLE_SRC, at(4, 4), 64'h2001_0db8_0000_0000, 32, 8'h33);
+    load_prefix(TABLE_SRC, at(3, 18), 64'h2001_0db8_0000_0000, 32, 8'h33);
     set_valid(TABLE_RULE, at(1, 1));
-    set_valid(TABLE_SRC, at(4, 4));
+    set_valid(TABLE_SRC, at(3, 18));
     commit();
     random_pct = 10;
     traffic(90, 100);
@@ -1207,8 +1250,8 @@ module goldfield_acl_tb;
     // valid in the current epoch, in the shadow epoch, and in the current one only
     fields.dst_port = 8080;
     rule_pattern(fields, value, mask);
-    run(make_command(OP_WRITE_PATTERN, TABLE_SRC, at(4, 4), 0, value, mask), RESULT_REFUSED);
-    run(make_command(OP_WRITE_ATTR, TABLE_SRC, at(4, 4), 8'h77), RESULT_REFUSED);
+    run(make_command(OP_WRITE_PATTERN, TABLE_SRC, at(3, 18), 0, value, mask), RESULT_REFUSED);
+    run(make_command(OP_WRITE_ATTR, TABLE_SRC, at(3, 18), 8'h77), RESULT_REFUSED);
     run(make_command(OP_WRITE_PATTERN, TABLE_RULE, at(6, 1), 0, value, mask), RESULT_REFUSED);
     run(make_command(OP_WRITE_ATTR, TABLE_RULE, at(6, 1), 0), RESULT_REFUSED);
     run(make_command(OP_WRITE_ATTR, TABLE_RULE, at(1, 1), 0), RESULT_REFUSED);
@@ -1232,9 +1275,13 @@ module goldfield_acl_tb;
     rule_fields_t fields;
     fields = any_fields();
     fields.src_port = 5000;
-    load_rule(at(5, 77), fields, 3);
-    set_valid(TABLE_RULE, at(5, 77));
+    load_rule(at(5, 84), fields, 3);
+    set_valid(TABLE_RULE, at(5, 84));
     commit();
+
+    // two nested destination prefixes in one slice, the lower slot with the longer prefix
+    load_prefix(TABLE_DST, at(3, 20), 64'hfd00_1234_0000_0000, 32, 8'h65);
+    load_prefix(TABLE_DST, at(3, 85), 64'hfd00_1200_0000_0000, 24, 8'h9a);
     random_pct = 20;
 
     // grants with headers, stray grants and idle cycles around pattern writes
@@ -1246,9 +1293,11 @@ module goldfield_acl_tb;
     progress("destination pattern write among mixed cycles");
     traffic(50, 50, 50, 50);
     load_prefix(TABLE_DST, at(4, 5), 64'hfd00_0000_0000_0000, 12, 8'h65);
-    run(make_command(OP_WRITE_ATTR, TABLE_RULE, at(5, 77), 9), RESULT_REFUSED);
+    run(make_command(OP_WRITE_ATTR, TABLE_RULE, at(5, 84), 9), RESULT_REFUSED);
     set_valid(TABLE_RULE, at(5, 78));
     set_valid(TABLE_DST, at(4, 5));
+    set_valid(TABLE_DST, at(3, 20));
+    set_valid(TABLE_DST, at(3, 85));
     commit();
 
     // grants with no request, then idle, then a header with a grant in every cycle
@@ -1276,9 +1325,14 @@ module goldfield_acl_tb;
     fields.src_class = 0;
     fields.dst_port = 53;
     load_rule(at(2, 9), fields, 4);
+
+    // a lower global slot with a worse priority, which wins once a reset has zeroed both
+    fields.src_class = ANY;
+    load_rule(at(1, 55), fields, 9);
     load_prefix(TABLE_SRC, at(6, 1), 64'h2001_0db8_0000_0000, 32, 8'h51);
     set_valid(TABLE_RULE, at(2, 8));
     set_valid(TABLE_RULE, at(2, 9));
+    set_valid(TABLE_RULE, at(1, 55));
     set_valid(TABLE_SRC, at(6, 1));
     commit();
     random_pct = 10;
@@ -1292,6 +1346,7 @@ module goldfield_acl_tb;
     wait_idle();
     set_valid(TABLE_RULE, at(2, 8));
     set_valid(TABLE_RULE, at(2, 9));
+    set_valid(TABLE_RULE, at(1, 55));
     set_valid(TABLE_SRC, at(6, 1));
     commit();
     core_cycles(100);
@@ -1457,7 +1512,9 @@ module goldfield_acl_tb;
     logic [KEY_BITS-1:0] mask;
     fields = any_fields();
     fields.dst_port = 3000;
+    fields.traffic_class = 8'hb8;
     load_rule(at(7, 7), fields, 6);
+    fields.traffic_class = ANY;
     set_valid(TABLE_RULE, at(7, 7));
     commit();
     random_pct = 10;
@@ -1565,7 +1622,7 @@ module goldfield_acl_tb;
     rule_fields_t fields;
     int unsigned nonbubble;
     load_prefix(TABLE_SRC, at(7, 3), SRC_32, 32, 8'h12);
-    load_prefix(TABLE_DST, at(3, 127), DST_8, 8, 8'h21);
+    load_prefix(TABLE_DST, at(7, 127), DST_8, 8, 8'h21);
     fields = any_fields();
     fields.next_header = 6;
     fields.dst_port = 443;
