@@ -71,11 +71,11 @@ bump-sources: build/acl_slice/views/acl_slice.lef
 	python3 scripts/bump_sources.py --die $$(tclsh flow/goldfield_acl/outline.tcl $< | cut -d' ' -f3,4) \
 	  --out signoff/goldfield_acl_bumps.toml
 
-# Layout picture of the placed top, committed as doc/images/goldfield_acl_placed.png
-picture: goldfield_acl-place
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/goldfield_acl/goldfield_acl_placed.def \
-	  PICTURE_LEFS=build/acl_slice/views/acl_slice.lef PICTURE_OUT=doc/images/goldfield_acl_placed.png \
-	  PICTURE_WIDTH=720 openroad -no_init -exit scripts/picture.tcl
+# Layout picture of the routed top with its M6 and M7 wiring, committed as doc/images/goldfield_acl_routed.png
+picture: goldfield_acl-final
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/goldfield_acl/results/asap7/goldfield_acl/base/6_final.def \
+	  PICTURE_LEFS=build/acl_slice/views/acl_slice.lef PICTURE_OUT=doc/images/goldfield_acl_routed.png \
+	  PICTURE_LAYERS="M6 M7" PICTURE_WIDTH=900 openroad -no_init -exit scripts/picture.tcl
 
 # Budgets that sign-off does not measure, on the routed slice
 acl_slice-budgets: acl_slice-route

@@ -12,10 +12,11 @@ foreach lef [split [expr {[info exists ::env(PICTURE_LEFS)] ? $::env(PICTURE_LEF
 }
 read_def $::env(PICTURE_DEF)
 
-# Show cells and macros, without the grid and the routing
+# Show cells and macros, without the grid, and the routing only on the layers that PICTURE_LAYERS names
 set options {}
+set shown [expr {[info exists ::env(PICTURE_LAYERS)] ? $::env(PICTURE_LAYERS) : ""}]
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 Pad} {
-    lappend options -display_option [list "Layers/$layer" false]
+    lappend options -display_option [list "Layers/$layer" [expr {$layer in $shown}]]
 }
 lappend options -display_option {"Nets/Power" false} -display_option {"Nets/Ground" false}
 
