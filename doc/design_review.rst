@@ -7,8 +7,8 @@ fault that was shown with a failing case, and the specification now
 carries its fix. R12 to R15 came later, from the drain, the handshake
 and the sequencer budget, and their fixes are in the specification too.
 
-Bench runs are named by their ``+test=`` argument. Timing and layout runs
-are named by what they need, and none of those has been run yet.
+Bench runs are named by their ``+test=`` argument, and timing and layout
+runs by their names in the run table.
 
 .. list-table::
    :header-rows: 1
@@ -38,16 +38,19 @@ are named by what they need, and none of those has been run yet.
        strip register (stage 23) has no logic. Latency becomes 23 (24
        after R16).
      - placed top timing (run top-place-5, +71.9 ps); flat timing across
-       both levels (not yet run)
+       both levels (run flat-1, and for the last layout the README), whose
+       worst setup paths are the sequencer ports and not this path
    * - R3
      - Insertion delay had no split. About 290 to 390 ps to the farthest
        tap and 350 ps inside a slice give 690 to 740 ps against 650.
      - serious
      - At most 300 ps pin to tap and 320 ps tap to flop, SLVT clock
        buffers, double width and spacing on the trunk and H-tree.
-     - slice tree: 355.8 ps tap to flop at SS (run slice-route-22), over
-       the 320 ps budget and open; H-tree report at SS and FF (not yet run,
-       the top has no tree yet)
+     - slice tree: 316.9 ps tap to flop at SS (run slice-route-23); H-tree
+       report and clock report: the taps agree within 7.4 ps but arrive at
+       307 to 313 ps at SS against 300 (open, runs top-route-1 to -5), the
+       latest top register arrives at 647.1 ps against 650, and the flat
+       skew is 74.5 ps (top-route-5, run flat-2)
    * - R4
      - An SRAM clock offset of 50 ps at SS shrinks to about 28 ps at FF,
        while the typical-only macro keeps its 50 ps hold. Up to 3,588
@@ -55,9 +58,10 @@ are named by what they need, and none of those has been run yet.
      - serious
      - The offset is at least 50 ps at FF (about 90 ps at SS). Skew is
        measured over flops, and the offset is reported apart.
-     - routed slice (run slice-route-22): SRAM clock pins 60.2 ps ahead
-       of the mean flop at FF, hold met at SS and FF, hold cells 5.87% of
-       cell area by the budget check in CI
+     - routed slice (run slice-route-23): SRAM clock pins 44.0 ps ahead
+       of the mean flop at FF, short of 50 and open, with hold met at SS
+       and FF and hold cells 4.02% of cell area by the budget check in
+       CI
    * - R5
      - The kit's macro model ORs a write. A freed slot that matched port 80
        and is rewritten for port 443 still matches port 336 after commit.
@@ -91,8 +95,8 @@ are named by what they need, and none of those has been run yet.
      - Only ``req``, ``ack`` and ``busy`` are synchronized. The code is
        held from one core cycle before ``ack`` rises until ``req`` falls,
        and sampled as qualified data.
-     - refuse, sign-off crossing check (passes on the placed top, run
-       goldfield_acl.cross)
+     - refuse, sign-off crossing check (passes on the routed top, run
+       top-signoff-1)
    * - R9
      - Slices left reset about three cycles after the top, and no port
        said when headers were accepted again.
@@ -136,7 +140,11 @@ are named by what they need, and none of those has been run yet.
      - The ``seq_`` ports are constrained against the mean clock arrival
        at their port registers, and the integration notes require the
        sequencer's clock to arrive with that latency at every corner.
-     - sign-off timing of ``goldfield_acl`` (not yet run)
+     - sign-off timing of ``goldfield_acl`` (run top-signoff-1): the
+       ``seq_`` inputs miss setup at SS by up to 4.3 ps, and their port
+       registers stood up to 57 ps from the mean arrival; on the final
+       routing (top-check-5) one ``seq_`` input misses hold by 6.8 ps at
+       FF and the port registers stand 54 ps from the mean (open)
    * - R15
      - After a short core reset, ``ack`` rose and fell before the fabric
        saw it, so a command reported ABORTED could still run.
@@ -154,7 +162,9 @@ are named by what they need, and none of those has been run yet.
      - The stations register the slice winners as they arrive (stage 21)
        and merge in the next stage, which uses one of the two spare
        cycles. Latency becomes 24 against the limit of 25.
-     - placed top timing at SS, and the bench figure ``latency_cycles``
+     - placed top timing at SS (runs top-place-3 to -7), routed
+       top timing (run top-signoff-1), and the bench figure
+       ``latency_cycles``
 
 The random run (three seeds) mixes all of these cases, and the workload
 run measures throughput.

@@ -125,17 +125,19 @@ The block has 36 scan chains, all on the west edge, with one
      - Flops
    * - 4k to 4k+3 (k = 0 to 7)
      - ``clk``
-     - slice ``u_slice_k``, about 2,750 flops each (estimate)
+     - slice ``u_slice_k``: 2,718 slice flops and 2, 4 or 6 pipeline
+       flops, 2,720 to 2,724 in all, not inverted
    * - 32 to 34
      - ``clk``
-     - the top's core flops
+     - the top's core flops: 849 (inverted), 851 (inverted) and 852
    * - 35
      - ``ahb_hclk``
-     - the top's fabric flops
+     - the top's fabric flops: 393 (inverted)
 
-Chains are stitched in layout, and their lengths are reported once they
-are. The kit's scan flop has only an inverted output, so you must compare
-each chain against its own parity.
+The lengths and parities are those of the routed netlists, traced by
+``make scan-shift-goldfield_acl``, which also shifts patterns through all
+36 chains. The kit's scan flop has only an inverted output, so you must
+compare each chain against its own parity.
 
 Power
 -----
@@ -166,22 +168,22 @@ Hand-off views
      - Make target
    * - GDS
      - one merged layout, slices included
-     - to be listed
-   * - LEF
-     - abstract of ``goldfield_acl``
-     - to be listed
-   * - Liberty
-     - one per corner, SS and FF
-     - to be listed
+     - ``make goldfield_acl-final``, ``results/.../6_final.gds``
    * - Netlist
      - top and ``acl_slice``, Verilog
-     - to be listed
+     - ``make goldfield_acl-final``, each level's ``6_final.v``
    * - SPEF
-     - top and ``acl_slice``, one per corner
-     - to be listed
+     - top and ``acl_slice``, one RC corner (the kit has one)
+     - ``make goldfield_acl-final``, each level's ``6_final.spef``
    * - SDC
      - functional and shift modes
-     - to be listed
+     - ``constraints/goldfield_acl_func.sdc``, ``constraints/goldfield_acl_shift.sdc``
+   * - LEF and Liberty of the whole block
+     - not written yet; the slice's are (``make acl_slice-views``)
+     -
+
+The files under ``results`` lie in ``build/goldfield_acl/results/asap7/goldfield_acl/base``
+and ``build/acl_slice/results/asap7/acl_slice/base``.
 
 The SRAM macro has a typical view only, so every timing figure in these
 views that runs through an SRAM is an estimate.

@@ -522,7 +522,9 @@ a slice, a slice chain is about 2,750 flops long (an estimate). The kit's
 scan flop has only an inverted output, so chains invert.
 
 Every clock gate comes through ``acl_clock_gate``, which instantiates
-ICGx1_ASAP7_75t_R with its test enable tied to ``scan_en``. Large banks
+ICGx1_ASAP7_75t_R with its test enable tied to ``scan_en``. The layout
+swaps each gate to the SLVT flavor of the same cell before the clock tree
+is built, because the gate stands on the longest clock paths. Large banks
 (read registers, the update buffer, class IDs, priorities, valid bits,
 delay lines, stations) are gated by their load enables. The block has one
 supply and no power switching.
@@ -702,3 +704,28 @@ read registers, per-slot flops and update buffer, which are most of a
 slice, would halve and the total would fall to about 170,000. The planned
 40,000 cells a slice and 9,000 at the top are replaced by these figures.
 The clock tree and hold repair will add to them.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 8018020, the last change to ``rtl/``. The
+slice outline derived from it at 63% utilization (standard cells, taps
+and SRAMs over the core, 62.98% at the floorplan by the floorplan check)
+and the die that follows from it are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Size (um)
+     - Area (um2)
+   * - Slice
+     - 274.32 x 248.16
+     - 68,075.3
+   * - Die
+     - 1,143.29 x 553.77
+     - 633,119.7
+
+A later change to ``rtl/`` needs a reason from a report, a review finding
+or a failing test, named in its commit message, and the outline is then
+derived again.
