@@ -192,7 +192,150 @@ Each run's record, where it has one, is named in the last column.
      - +5.5
      - 0
      - +10.5 (+27.2 at SS)
-     - n/a
+     - 15 at global route
      - 0
      - 40,505
      - slice_clock.rst
+   * - slice-signoff-1
+     - 1a04ed1
+     - acl_slice
+     - whole sign-off run of slice-route-23
+     - +6.1 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - n/a
+     - 0
+     - 40,505
+     - slice_clock.rst; fails ir (1.46%) and record, 26 checks pass
+   * - top-route-1
+     - before 7a26286
+     - goldfield_acl
+     - detailed route, H-tree at double width
+     - +0.1
+     - 0
+     - -8.5
+     - about 1,130 at global route
+     - 0
+     - 17,933
+     - top_route.rst
+   * - top-route-2
+     - before 7a26286
+     - goldfield_acl
+     - detailed route, GDS merged with the slices
+     - +3.4
+     - 0
+     - -8.6
+     - about 1,150 at global route
+     - 0
+     - 18,160
+     - top_route.rst
+   * - top-signoff-1
+     - 3ac318b (configuration before it)
+     - goldfield_acl
+     - whole sign-off run of top-route-2
+     - -4.3 (sign-off)
+     - -55
+     - -3.5 (sign-off)
+     - n/a
+     - see record
+     - 18,160
+     - top_route.rst
+   * - flat-1
+     - 75d7be1
+     - both
+     - flat timing and clock report of top-route-2
+     - -24.0 flat
+     - -226
+     - -21.3 flat
+     - n/a
+     - n/a
+     - n/a
+     - top_route.rst
+   * - top-route-3
+     - 7a26286 (offsets 16 / 16)
+     - goldfield_acl
+     - detailed route, gated groups balanced
+     - +2.0
+     - 0
+     - -5.7
+     - about 1,230 at global route
+     - 0
+     - 18,455
+     - top_route.rst
+   * - top-route-4
+     - 7a26286
+     - goldfield_acl
+     - detailed route
+     - +1.5
+     - 0
+     - -6.1
+     - about 1,150 at global route
+     - 0
+     - 17,874
+     - top_route.rst
+   * - top-mutants-1
+     - b3b1d69
+     - goldfield_acl
+     - mutants, 47 min at -j 4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16 of 30, control 13 of 20
+   * - top-mutants-2
+     - a69b7d5
+     - goldfield_acl
+     - mutants, 21 min at -j 4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 30 of 30, control 19 of 20
+   * - top-route-5
+     - a69b7d5
+     - goldfield_acl
+     - detailed route and GDS, the project build of top-route-4
+     - +1.5
+     - 0
+     - -6.1
+     - about 1,150 at global route
+     - 0
+     - 17,874
+     - top_route.rst
+   * - top-route-6
+     - not kept
+     - goldfield_acl
+     - detailed route, port registers aimed at the mean
+     - -34.4
+     - -2,384
+     - +5.2
+     - n/a
+     - 0
+     - 19,323
+     - top_route.rst; undone
+   * - flat-2
+     - a69b7d5
+     - both
+     - flat timing and clock report of top-route-5
+     - -26.0 flat
+     - -257
+     - -19.7 flat
+     - n/a
+     - n/a
+     - n/a
+     - top_route.rst
+   * - top-check-5
+     - this commit
+     - goldfield_acl
+     - sign-off groups on top-route-5, drc and the function checks left out
+     - -5.5 (sign-off)
+     - -32
+     - -6.8 (sign-off)
+     - n/a
+     - n/a
+     - 17,874
+     - top_route.rst

@@ -42,6 +42,7 @@ clock pin, at FF. Hold area is the hold buffers' share of the cell area.
    d    as a, lower leaves at the channel mouths   316.5         5.2      +10.3    4.65%
    e    as a, clock trunk nets on M5 and M6        316.9         44.0     +10.5    4.02%
    f    as e, 3 flop and 3 upper delay cells       340.3         60.0     +6.6     6.92%
+   g    as e, SRAM branch at three times the width 316.1         46.8     +11.5    3.49%
    23   as e, in the project build                 316.9         44.0     +10.5    4.02%
 
 Runs c and d took cells off the lower row's branch, and both were later,
@@ -52,6 +53,11 @@ insertion budget and misses the lead by 6 ps. Hold is met at FF on the
 extracted wires with 4.02% of the area in hold buffers, so the lead's
 purpose, keeping the SRAM inputs out of hold repair, is mostly served. The
 miss stands in the pending list.
+
+Run g (a change to the branch's rule made for that run only) widened the SRAM
+branch further and gained 2.8 ps of lead, which
+shows that the wires are no longer most of the lower row's delay. It is
+not taken into the build, which keeps run e's double width.
 
 Not run: a lower-row branch with the root moved toward the band, and
 delay cells with a smaller SS-to-FF ratio at the flop root.
