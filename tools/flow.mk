@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD_DIR)/$(1) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME)
 FLOORPLAN_HOOKS := $(addprefix flow/common/,dont_use.tcl scan.tcl scan_swap.tcl write_floorplan.tcl)
-PLACE_HOOKS     := $(addprefix flow/common/,dont_use.tcl scan.tcl scan_stitch.tcl repair_place.tcl report_place.tcl)
+PLACE_HOOKS     := $(addprefix flow/common/,dont_use.tcl scan.tcl scan_stitch.tcl scan_enable_tree.tcl repair_place.tcl report_place.tcl)
 CTS_HOOKS       := $(addprefix flow/common/,dont_use.tcl scan.tcl repair_cts.tcl report_stage.tcl clock_gate_swap.tcl)
 ROUTE_HOOKS     := $(addprefix flow/common/,dont_use.tcl repair_route.tcl report_stage.tcl)
 RESULTS = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base

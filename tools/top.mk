@@ -95,7 +95,9 @@ goldfield_acl-cts: goldfield_acl-place
 goldfield_acl-grt: goldfield_acl-cts
 	@$(STAGE_RUN) goldfield_acl-grt $(TOP_DIR)/grt.stamp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc \
 	  -- $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_STAGE_INPUTS) -- \
-	  bash -o pipefail -c '$(TOP_ORFS) do-grt && $(call TOP_STAGE_REPORT,grt,5_1_grt) SLICE_CLOCK_REPORT=$(SLICE_REPORT)'
+	  bash -o pipefail -c '$(TOP_ORFS) do-grt && \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/goldfield_acl/port_balance.tcl RUN_LOG_NAME_STEM=5_1_port_balance && \
+	    $(call TOP_STAGE_REPORT,grt,5_1_grt) SLICE_CLOCK_REPORT=$(SLICE_REPORT)'
 
 goldfield_acl-route: goldfield_acl-grt
 	@$(STAGE_RUN) goldfield_acl-route $(TOP_DIR)/route.stamp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
