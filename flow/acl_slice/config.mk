@@ -60,16 +60,20 @@ export TAP_DISTANCE      = 25
 export TAPCELL_TCL       = $(SLICE_DIR)/tapcell.tcl
 
 # Power grid. M6 straps stand 21.6 um apart, because M6 is the only
-# horizontal layer over the SRAMs and a 10.8 um pitch crowded it.
+# horizontal layer over the SRAMs and a 10.8 um pitch crowded it. The M5
+# straps stand 2.7 um apart, because each feeds the rails through a stack
+# of single-cut vias, and at 5.4 um the SRAM clock leaves at the channel
+# ends drew 10.2 mV through one stack (run slice-signoff-2).
 export PDN_TCL           = $(SLICE_DIR)/pdn.tcl
 export GRID_M5_WIDTH     = 0.12
 export GRID_M5_SPACING   = 0.072
-export GRID_M5_PITCH     = 5.4
+export GRID_M5_PITCH     = 2.7
 export GRID_M5_OFFSET    = 1.2
 export GRID_M6_WIDTH     = 0.288
 export GRID_M6_SPACING   = 0.096
 export GRID_M6_PITCH     = 21.6
 export GRID_M6_OFFSET    = 2.7
+export GRID_M6_EXTRA_OFFSETS = 229.5 246.6
 export POST_PDN_TCL      = $(COMMON_DIR)/write_floorplan.tcl
 export FLOORPLAN_OUT_DEF = $(WORK_HOME)/$(DESIGN_NAME)_floorplan.def
 
@@ -85,6 +89,13 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export SCAN_GROUPS           = clk:0,1,2,3
 export SCAN_BAND             = 5.4
 export SCAN_EXCLUDE          =
+# scan_en gets a tree of its own from the pin: leaves of up to 16 scan flops or clock gates, nodes of four
+# children, and a repeater every 60 um of wire. Left to the repairs it took 1.3 ns of the shift cycle in the
+# slice's view (run top-check-5).
+export SCAN_EN_LEAF          = 16
+export SCAN_EN_REACH         = 60
+export SCAN_EN_NODE_CELL     = BUFx8_ASAP7_75t_L
+export SCAN_EN_LEAF_CELL     = BUFx4f_ASAP7_75t_L
 
 # Clock tree from the port, which is the slice's tap. The SRAM clock pins
 # are taken off the clock net for the tree and get a branch of their own

@@ -14,6 +14,13 @@ add_pdn_stripe -grid core -layer M5 -width $::env(GRID_M5_WIDTH) -spacing $::env
   -pitch $::env(GRID_M5_PITCH) -offset $::env(GRID_M5_OFFSET)
 add_pdn_stripe -grid core -layer M6 -width $::env(GRID_M6_WIDTH) -spacing $::env(GRID_M6_SPACING) \
   -pitch $::env(GRID_M6_PITCH) -offset $::env(GRID_M6_OFFSET)
+# Add a strap pair midway between the two top straps and one at the top edge
+# The flop tree's root, its hold buffers and the upper row's SRAM clock leaves stand in the upper channels about
+# 10 um from the nearest M6 strap, and reached 1.46% of drop through a single M5 strap (run slice-signoff-1).
+foreach offset $::env(GRID_M6_EXTRA_OFFSETS) {
+  add_pdn_stripe -grid core -layer M6 -width $::env(GRID_M6_WIDTH) -spacing $::env(GRID_M6_SPACING) \
+    -pitch $::env(GRID_M6_PITCH) -offset $offset -number_of_straps 1
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

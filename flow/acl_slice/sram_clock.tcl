@@ -75,6 +75,41 @@ proc nearest_channel {groups x} {
   return $best
 }
 
+# Centre of the nearest supply strap on M5 over a row, within reach
+# A leaf draws its current from the rails through the single-cut via stacks under the M5 straps, and a leaf at a
+# channel's end row beside its only stack read the slice's worst drop (run slice-signoff-2), so the leaves stand
+# on a strap that has rows under it.
+set strap_xs {}
+foreach wire [[$block findNet VDD] getSWires] {
+  foreach box [$wire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDY] < 20 * $dbu} {
+      continue
+    }
+    lappend strap_xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+}
+proc on_strap {strap_xs x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set best $x
+  set distance 8.0
+  foreach strap $strap_xs {
+    if {abs($strap - $x) >= $distance} {
+      continue
+    }
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMin] <= ($strap - 1.0) * $dbu && [$box xMax] >= ($strap + 1.0) * $dbu &&
+          [$box yMin] <= $y * $dbu && [$box yMax] >= $y * $dbu} {
+        set best $strap
+        set distance [expr {abs($strap - $x)}]
+        break
+      }
+    }
+  }
+  return $best
+}
+
 # Root at the clock port, in the channel nearest it
 set port_net [[$block findBTerm clk] getNet]
 set root [branch_buffer $block root $::env(SRAM_CLOCK_ROOT_CELL) [nearest_channel $groups $middle] [expr {$top - 8}] $port_net]
@@ -115,7 +150,7 @@ foreach row {upper lower} {
       } elseif {$row eq "lower"} {
         set leaf_y [expr {$band_bottom + 1.5}]
       }
-      set leaf [branch_buffer $block $name $::env(SRAM_CLOCK_CELL) [dict get $group x] $leaf_y $from]
+      set leaf [branch_buffer $block $name $::env(SRAM_CLOCK_CELL) [on_strap $strap_xs [dict get $group x] $leaf_y] $leaf_y $from]
       foreach term [dict get $group pins] {
         $term connect $leaf
       }
