@@ -50,7 +50,7 @@ export SCAN_EXCLUDE = u_reset_sync_*
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export SCAN_PIPE_SPACING = 350
 export SCAN_CHAIN_REPORT = $(WORK_HOME)/scan_chains.txt
-export SCAN_EN_PITCH = 150
+export SCAN_EN_PITCH = 75
 export SCAN_EN_GROUP = 24
 
 # Power grid
@@ -68,6 +68,7 @@ export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/repair_place.tcl
 export PLACE_MAX_WIRE = 300
 
+
 # Clock tree
 # htree.tcl builds the core clock's H-tree from the floorplan and hangs the top's registers off its nodes on
 # branches that the tree builder fills. After the tree, htree_balance.tcl delays each branch to the slices' mean
@@ -83,6 +84,17 @@ export HTREE_WIDTH = 3
 export HTREE_TAP_CELL = BUFx12f_ASAP7_75t_SL
 export HTREE_BRANCH_CELL = BUFx12f_ASAP7_75t_SL
 export HTREE_OTHER_CLOCKS = ahb_hclk
+# The sequencer port registers hang off a branch of the tree that runs from the spine centre down to the south
+# strip, and their branch aims at the mean of every other register of the top, which the port budgets count from.
+export HTREE_STRIP_INPUTS = seq_hdr_* seq_bubble_grant
+export HTREE_STRIP_OUTPUTS = seq_res_* seq_bubble_req
+export HTREE_STRIP_HEIGHT = 14
+export HTREE_PORT_NODE = strip
+# The port registers' delay cells are RVT. Their inputs must meet setup at SS and hold at FF with the 5% derate
+# on both clock paths, and on SLVT cells the port registers stood 30 ps later than the mean register at FF while
+# on the mean at SS, which left no input delay that met both (run top-route-11). RVT cells slow more from FF to
+# SS, so the same lead at SS comes earlier at FF.
+export HTREE_PORT_DELAY_CELL = BUFx4_ASAP7_75t_R
 export HTREE_CTS_ARGS = -max_skew 20 -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -122,3 +134,10 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
 # The top holds no SRAM, and the H-tree report follows each stage's own report.
 export REPORT_MACRO_MASTERS = fakeram*
 export STAGE_REPORT_TCL = $(TOP_FLOW_DIR)/htree_report.tcl
+
+# Port register balance on global routes
+# port_balance.tcl delays the branches of the core clock's port registers, the sequencer strip and the scan
+# pipeline flops at the scan ports, to the mean of every register, read on global routes after the repairs.
+export PORT_BALANCE_INPUTS = seq_hdr_* seq_bubble_grant scan_in*
+export PORT_BALANCE_OUTPUTS = seq_res_* seq_bubble_req scan_out*
+export PORT_BALANCE_MAX_DELAYS = 6

@@ -24,13 +24,24 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 5.4
 
 # Draw the M8 and M9 mesh
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 10.8
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 10.8
+# Each rail has two straps in every 21.6 um, side by side 5.4 um apart, so that the bumps of the integration
+# notes stay on their own rail's strap. With one strap each, the mesh carried 19 mV of the slices' current to the
+# bumps, and the top's part of the drop was 3.6% at the south-west slice pins (run top-route-9).
+foreach offset {10.8 16.2} {
+  add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset $offset
+  add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset $offset
+}
+
+# Tie the bottom row's ground rail to the rails above it
+# The ground straps on M5 stop short of the sequencer pins on the south edge, so the rail at y = 0 had no via
+# up for 86 um under the pin span, and the trunk base buffer read 11% of ground bounce there (run top-route-9).
+add_pdn_stripe -grid top -layer M3 -width 0.09 -pitch 10.8 -offset 5.4 -nets VSS
 
 # Join the layers
 # Vias between M6 and M7 use a cut pitch of 0.078 um, and between M8 and M9 of 0.114 um, because the default
 # via arrays break the cut spacing rules of the kit on those layers.
 add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M3}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078

@@ -67,6 +67,39 @@ puts [format "htree: spine %.2f to %.2f um, centre (%.2f, %.2f), port (%.2f, %.2
 # Swap the clock gates
 source [file join [file dirname [info script]] ../common/clock_gate_swap.tcl]
 
+# Find the clock pins of the sequencer port registers, or of the clock gates above them
+set strip_terms {}
+set port_cells {}
+foreach pin [get_fanout -from [get_ports $::env(HTREE_STRIP_INPUTS)] -endpoints_only -flat] {
+  lappend port_cells [get_full_name [get_cells -of_objects $pin]]
+}
+foreach pin [get_fanin -to [get_ports $::env(HTREE_STRIP_OUTPUTS)] -startpoints_only -flat] {
+  if {[get_cells -quiet -of_objects $pin] ne ""} {
+    lappend port_cells [get_full_name [get_cells -of_objects $pin]]
+  }
+}
+foreach name [lsort -unique $port_cells] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set term [$inst findITerm CLK]
+  set net [$term getNet]
+  if {$net ne $clock_net && $net ne "NULL"} {
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set term [[$driver getInst] findITerm CLK]
+      }
+    }
+  }
+  if {[$term getNet] eq $clock_net} {
+    dict set strip_terms [[$term getInst] getName] 1
+  }
+}
+if {![dict size $strip_terms]} {
+  error "htree: no sequencer port register on $::env(HTREE_CLOCK)"
+}
+
 # Take every sink off the port net
 set sinks {}
 foreach term [$clock_net getITerms] {
@@ -101,16 +134,28 @@ proc tree_buffer {name master x y from} {
 set node_cell $::env(HTREE_NODE_CELL)
 set trunk_base [tree_buffer trunk_base $node_cell $port_x [expr {$port_y + 4}] $clock_net]
 set trunk_middle [tree_buffer trunk_middle $node_cell $centre_x [expr {($port_y + $spine_low) / 2}] $trunk_base]
-set root [tree_buffer root $node_cell $centre_x $spine_y $trunk_middle]
+
+# Run a branch of the tree down to the south strip for the sequencer port registers
+# It leaves the spine centre with the same two segments and buffers as the branches to the columns, so that
+# the port registers' clock path matches that of most registers in buffers and wire, and an extraction that
+# prices the tree's wire higher or lower moves both alike. Hung off the trunk above the strip on delay cells,
+# they stood 47 ps ahead of the mean register in sign-off, against 8 ps on global routes (run top-route-9).
+set strip_y [expr {$port_y + $::env(HTREE_STRIP_HEIGHT)}]
+set strip_root [tree_buffer strip_root $node_cell $centre_x $spine_y $trunk_middle]
+set strip_repeater [tree_buffer strip_repeater $node_cell $centre_x [expr {($spine_y + $strip_y) / 2}] $strip_root]
+tree_buffer strip $node_cell $centre_x $strip_y $strip_repeater
 
 # Branch west and east, then to each column, then to each slice
+# Each fork is a pair of buffers side by side, one for each way. A single node that drove both ways carried about
+# 290 um of wire, and the taps arrived at 309.9 ps at SS against 300 (run top-route-5).
 set half_columns [list [lrange $column_x 0 1] [lrange $column_x 2 3]]
 foreach side {west east} pair $half_columns {
   set side_x [expr {([lindex $pair 0] + [lindex $pair 1]) / 2.0}]
+  set root [tree_buffer ${side}_root $node_cell $centre_x $spine_y $trunk_middle]
   set repeater [tree_buffer ${side}_repeater $node_cell [expr {($centre_x + $side_x) / 2}] $spine_y $root]
-  set branch [tree_buffer $side $node_cell $side_x $spine_y $repeater]
   foreach x $pair {
     set column [lsearch -real [lsort -real $column_x] $x]
+    set branch [tree_buffer ${side}_$column $node_cell $side_x $spine_y $repeater]
     set column_net [tree_buffer column_$column $node_cell $x $spine_y $branch]
     foreach slice [dict get $columns [format %.3f $x]] {
       lassign $slice name slice_x slice_y term
@@ -126,12 +171,16 @@ foreach node $::htree_nodes {
   assign_ndr -ndr htree_wide -net [[lindex $node 3] getName]
 }
 
-# Hang the top's registers off the nearest node
-# Taps and the trunk base are left out, so that a slice pin shares its net
-# with nothing and the port registers join the trunk above the strip.
+# Hang the top's registers off the nearest node, and the port registers off the strip's
+# Taps, the trunk base and the strip's branch are left out for the rest, so that a slice pin shares its net
+# with nothing and the strip's branch clocks the port registers alone.
 set branch_cell [[ord::get_db] findMaster $::env(HTREE_BRANCH_CELL)]
 set groups {}
 foreach term $sinks {
+  if {[dict exists $strip_terms [[$term getInst] getName]]} {
+    dict lappend groups strip $term
+    continue
+  }
   lassign [$term getAvgXY] found x y
   set x [expr {$x / double($dbu)}]
   set y [expr {$y / double($dbu)}]
@@ -139,7 +188,7 @@ foreach term $sinks {
   set best_distance 0
   foreach node $::htree_nodes {
     lassign $node name node_x node_y
-    if {[string match tap_* $name] || $name eq "trunk_base"} {
+    if {[string match tap_* $name] || [string match strip* $name] || $name eq "trunk_base"} {
       continue
     }
     set distance [expr {abs($x - $node_x) + abs($y - $node_y)}]

@@ -91,27 +91,59 @@ proc latest_group {groups corner} {
 # The branch is delayed until its latest group of registers, most often one
 # behind a clock gate, meets the target. A cell is added while it brings the
 # worse of the two corners nearer.
+# The port registers' branch comes last and aims at the mean of the other
+# branches' registers at each corner, because the port budgets count from
+# the mean of every register of the top.
 set delays 0
 set step_slow $::env(HTREE_DELAY_STEP_SLOW)
 set step_fast $::env(HTREE_DELAY_STEP_FAST)
 set all_groups {}
+set group_target {}
+set port_branch htree_branch_$::env(HTREE_PORT_NODE)_buffer
+set buffers {}
+set last {}
 foreach buffer [get_cells htree_branch_*_buffer] {
+  if {[get_full_name $buffer] eq $port_branch} {
+    lappend last $buffer
+  } else {
+    lappend buffers $buffer
+  }
+}
+set buffers [concat $buffers $last]
+foreach buffer $buffers {
   set name [get_full_name $buffer]
   set net [get_full_name [get_nets -of_objects [get_pins $name/Y]]]
   set groups [branch_groups $net]
-  set early_slow [expr {[dict get $target $slow] - [latest_group $groups $slow]}]
-  set early_fast [expr {[dict get $target $fast] - [latest_group $groups $fast]}]
+  set aim $target
+  if {$name eq $port_branch && [dict size $all_groups]} {
+    set others [concat {*}[dict values $all_groups]]
+    set aim [dict create $slow [mean_arrival $others $slow] $fast [mean_arrival $others $fast]]
+    puts [format "htree balance: %s aims at the other registers' mean, %.1f ps at %s and %.1f ps at %s" $name \
+      [dict get $aim $slow] $slow [dict get $aim $fast] $fast]
+  }
+  dict for {group pins} $groups {
+    dict set group_target $group $aim
+  }
+  if {$name eq $port_branch} {
+    set regular_steps [list $step_slow $step_fast]
+    set step_slow $::env(HTREE_DELAY_STEP_SLOW)
+    set step_fast $::env(HTREE_DELAY_STEP_FAST)
+    set port_groups [dict keys $groups]
+  }
+  set early_slow [expr {[dict get $aim $slow] - [latest_group $groups $slow]}]
+  set early_fast [expr {[dict get $aim $fast] - [latest_group $groups $fast]}]
   set count 0
   while {$count < $::env(HTREE_MAX_DELAYS) &&
          max(abs($early_slow - $step_slow), abs($early_fast - $step_fast)) < max(abs($early_slow), abs($early_fast))} {
     set node_net [get_nets -of_objects [get_pins $name/A]]
     unset_dont_touch $node_net
-    insert_buffer -buffer_cell $::env(HTREE_DELAY_CELL) -load_pins [get_pins $name/A] \
+    set delay_cell [expr {$name eq $port_branch ? $::env(HTREE_PORT_DELAY_CELL) : $::env(HTREE_DELAY_CELL)}]
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name/A] \
       -buffer_name ${name}_delay_$count -net_name ${name}_delay_$count
     set_dont_touch $node_net
     estimate_parasitics -placement
-    set slow_now [expr {[dict get $target $slow] - [latest_group $groups $slow]}]
-    set fast_now [expr {[dict get $target $fast] - [latest_group $groups $fast]}]
+    set slow_now [expr {[dict get $aim $slow] - [latest_group $groups $slow]}]
+    set fast_now [expr {[dict get $aim $fast] - [latest_group $groups $fast]}]
     set step_slow [expr {max(1.0, $early_slow - $slow_now)}]
     set step_fast [expr {max(1.0, $early_fast - $fast_now)}]
     set early_slow $slow_now
@@ -131,9 +163,21 @@ foreach buffer [get_cells htree_branch_*_buffer] {
 # (run top-route-2). Each group that is early gets a chain of delay cells in
 # front of its clock pins, counted from the cell delays measured above.
 set skew_cells 0
+set port_steps [list $step_slow $step_fast]
+if {![info exists port_groups]} {
+  set port_groups {}
+  set regular_steps $port_steps
+}
 dict for {net pins} $all_groups {
-  set early_slow [expr {[dict get $target $slow] - [mean_arrival $pins $slow]}]
-  set early_fast [expr {[dict get $target $fast] - [mean_arrival $pins $fast]}]
+  set aim [dict get $group_target $net]
+  set delay_cell $::env(HTREE_DELAY_CELL)
+  lassign $regular_steps step_slow step_fast
+  if {$net in $port_groups} {
+    set delay_cell $::env(HTREE_PORT_DELAY_CELL)
+    lassign $port_steps step_slow step_fast
+  }
+  set early_slow [expr {[dict get $aim $slow] - [mean_arrival $pins $slow]}]
+  set early_fast [expr {[dict get $aim $fast] - [mean_arrival $pins $fast]}]
   set count 0
   while {max(abs($early_slow - ($count + 1) * $step_slow), abs($early_fast - ($count + 1) * $step_fast)) <
          max(abs($early_slow - $count * $step_slow), abs($early_fast - $count * $step_fast))} {
@@ -146,7 +190,7 @@ dict for {net pins} $all_groups {
   set loads $pins
   for {set index 0} {$index < $count} {incr index} {
     set label htree_skew_${skew_cells}
-    insert_buffer -buffer_cell $::env(HTREE_DELAY_CELL) -load_pins $loads -buffer_name $label -net_name ${label}_net
+    insert_buffer -buffer_cell $delay_cell -load_pins $loads -buffer_name $label -net_name ${label}_net
     # Chain the next cell ahead of this one, found as the driver of the loads,
     # because insert_buffer appends a number to the name that it is given
     set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
@@ -161,7 +205,7 @@ estimate_parasitics -placement
 set spread {}
 dict for {net pins} $all_groups {
   foreach corner [list $slow $fast] {
-    set offset [expr {[mean_arrival $pins $corner] - [dict get $target $corner]}]
+    set offset [expr {[mean_arrival $pins $corner] - [dict get [dict get $group_target $net] $corner]}]
     dict lappend spread $corner $offset
     if {abs($offset) > 40} {
       puts [format "htree balance: %s, %d registers, %.1f ps from the target at %s" $net [llength $pins] $offset $corner]

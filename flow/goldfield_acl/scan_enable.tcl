@@ -78,10 +78,11 @@ foreach term $loads {
 
 # Build the trunk from the port eastward
 # Functional mode holds scan_en at 0, so the flow's repairs never time it, and the buffers that they left made a
-# chain of some 25 stages that reached the east slices 1.3 ns late in shift mode. The tree is built here instead,
-# with a trunk buffer every SCAN_EN_PITCH microns along the spine centre and a branch buffer for each group of up
-# to SCAN_EN_GROUP nearby loads. Each slice pin gets a branch of its own, because the slice takes scan_en about
-# 1 ns before its clock.
+# chain of some 25 stages that reached the east slices 1.3 ns late in shift mode. The tree is built here instead.
+# Repeaters stand every SCAN_EN_PITCH microns along the spine centre and each drives only the next repeater and a
+# tap buffer beside it, and each tap drives the branch buffers of its segment, one for each group of up to
+# SCAN_EN_GROUP nearby loads and one for each slice pin. A repeater that drove its branches and the next repeater
+# too carried over 150 um of wire, and the trunk took 1.17 ns to the east slices (run top-check-5).
 set spine_centre [expr {round(([lindex $spine_y 0] + [lindex $spine_y 1]) / 2.0 * $dbu)}]
 set last_segment [tcl::mathfunc::max {*}[dict keys $segments]]
 set feed $port_net
@@ -89,7 +90,7 @@ set trunk {}
 for {set segment 0} {$segment <= $last_segment} {incr segment} {
     set x [expr {$segment * $pitch + $pitch / 2}]
     set feed [place_buffer $block $trunk_master "scan_en_trunk_$segment" $x $spine_centre $feed]
-    lappend trunk $feed
+    lappend trunk [place_buffer $block $trunk_master "scan_en_tap_$segment" $x [expr {$spine_centre - 2 * $dbu}] $feed]
 }
 
 # Hang the branches off the trunk
