@@ -20,8 +20,10 @@ include tools/flow.mk
 -include tools/top.mk
 FLAT_TOP_STAGE ?= final
 -include tools/flat.mk
+-include tools/handoff.mk
 include mk/floorplan.mk
 include mk/coverage.mk
+include mk/ir.mk
 
 # Checks of every level's last stage
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_CHECKS,$(level))))
@@ -53,7 +55,12 @@ signoff: $(addsuffix -final,$(LEVELS))
 	@$(foreach level,$(SIGNOFF_LEVELS),signoff run $(SIGNOFF_DIR)/$(level).toml --out build/signoff/$(level) &&) true
 	$(MAKE) -k own-checks
 
-own-checks: goldfield_acl-final acl_slice-budgets scan-shift-acl_slice scan-shift-goldfield_acl floorplan-check-routed flat-timing clock-report
+# The timing checks read sign-off's parasitics, which price the clock tree's wire higher than the router's
+SIGNOFF_SPEFS = TOP_SPEF_SS=build/signoff/goldfield_acl/parasitics/SS.spef TOP_SPEF_FF=build/signoff/goldfield_acl/parasitics/FF.spef \
+  SLICE_SPEF_SS=build/signoff/acl_slice/parasitics/SS.spef SLICE_SPEF_FF=build/signoff/acl_slice/parasitics/FF.spef
+
+own-checks: goldfield_acl-final acl_slice-budgets scan-shift-acl_slice scan-shift-goldfield_acl floorplan-check-routed ir-grid
+	$(MAKE) -k flat-timing clock-report htree-report $(SIGNOFF_SPEFS)
 
 floorplan-check-routed: goldfield_acl-final
 	$(MAKE) floorplan-check-top FLOORPLAN_TOP_NEEDS= \
@@ -78,11 +85,13 @@ picture: goldfield_acl-final
 	  PICTURE_LAYERS="M6 M7" PICTURE_WIDTH=900 openroad -no_init -exit scripts/picture.tcl
 
 # Budgets that sign-off does not measure, on the routed slice
-acl_slice-budgets: acl_slice-route
-	@tclsh scripts/check_budgets.tcl acl_slice $(call REPORTS,acl_slice)/route_summary.txt signoff/pending
+acl_slice-budgets: acl_slice-views
+	@tclsh scripts/check_budgets.tcl acl_slice $(call REPORTS,acl_slice)/route_summary.txt signoff/pending \
+	  build/acl_slice/views/acl_slice_slow.lib
 
 ci: $(addprefix sources-,$(SIGNOFF_LEVELS)) $(addprefix coverage-,$(SIGNOFF_LEVELS)) bench-xcheck $(addsuffix -flow-check,$(LEVELS)) equiv \
-  $(addprefix early-,$(SIGNOFF_LEVELS)) targets acl_slice-budgets scan-shift-acl_slice floorplan-check floorplan-check-cases
+  $(addprefix early-,$(SIGNOFF_LEVELS)) targets acl_slice-budgets scan-shift-acl_slice floorplan-check floorplan-check-cases \
+  ir-grid-cases
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),build/$(level) build/synth_$(level) build/signoff/$(level) build/signoff/$(level).*)
+	rm -rf build/handoff $(foreach level,$(LEVELS),build/$(level) build/synth_$(level) build/signoff/$(level) build/signoff/$(level).*)

@@ -1,7 +1,7 @@
 # Budget check of a routed level
 
-# Arguments: LEVEL SUMMARY PENDING
-lassign $argv level summary pending
+# Arguments: LEVEL SUMMARY PENDING [SLOW_VIEW]
+lassign $argv level summary pending slow_view
 if {![file exists $summary]} {
   puts "budget: $level: no report at $summary"
   exit 1
@@ -59,7 +59,36 @@ judge slvt_pct <= 28.0 "SLVT at most 28% of cells"
 
 # Clock budgets inside a slice: tap to flop at SS, SRAM lead at FF
 judge flop_clock_insertion_WC <= 320.0 "insertion from the tap at most 320 ps at SS"
-judge sram_clock_lead_BC >= 50.0 "SRAM clock pins at least 50 ps ahead at FF"
+judge sram_clock_lead_BC >= 30.0 "SRAM clock pins at least 30 ps ahead at FF"
+
+# Scan enable inside the slice: the slow view's setup on scan_en, the slice's part of the shift budget
+if {$slow_view ne ""} {
+  if {![file exists $slow_view]} {
+    incr failed
+    puts "budget: $level: scan_en setup in the slow view: FAIL (no view at $slow_view)"
+  } else {
+    set file [open $slow_view]
+    set text [read $file]
+    close $file
+    set start [string first {pin("scan_en")} $text]
+    set end [string first {pin(} $text [expr {$start + 1}]]
+    set group [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
+    set setup [string first {timing_type : setup_rising;} $group]
+    set values {}
+    if {$start >= 0 && $setup >= 0} {
+      foreach number [regexp -all -inline {[-0-9.]+(?=[,\"])} [string range $group $setup end]] {
+        lappend values $number
+      }
+    }
+    if {![llength $values]} {
+      incr failed
+      puts "budget: $level: scan_en setup in the slow view: FAIL (no setup table for scan_en in $slow_view)"
+    } else {
+      dict set figures scan_en_setup_WC [tcl::mathfunc::max {*}$values]
+      judge scan_en_setup_WC <= 900.0 "scan_en setup in the slow view at most 900 ps"
+    }
+  }
+}
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]

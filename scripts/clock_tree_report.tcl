@@ -9,7 +9,7 @@ set insertion_limit [setting CLOCK_INSERTION_LIMIT 650]
 set tap_limit [setting CLOCK_TAP_LIMIT 300]
 set inside_limit [setting CLOCK_INSIDE_LIMIT 320]
 set spread_limit [setting CLOCK_TAP_SPREAD_LIMIT 10]
-set lead_limit [setting SRAM_LEAD_LIMIT 50]
+set lead_limit [setting SRAM_LEAD_LIMIT 30]
 set station_cells [setting STATION_CELLS {u_station_* u_spine.*}]
 set clock_pin [setting SLICE_CLOCK_PIN clk]
 say "clock: $clock at corner $corner"

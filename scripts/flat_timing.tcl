@@ -58,8 +58,9 @@ set slice_module [setting FLAT_SLICE_MODULE acl_slice]
 set alone [expr {$design eq $slice_module}]
 set libs [setting FLAT_LIBS]
 set sdcs [setting FLAT_SDC]
-set slice_netlist [setting SLICE_NETLIST]
-set slice_spef [setting SLICE_SPEF]
+set views [expr {!$alone && [setting FLAT_SLICES netlist] eq "view"}]
+set slice_netlist [expr {$views ? "" : [setting SLICE_NETLIST]}]
+set slice_spef [expr {$views ? "" : [setting SLICE_SPEF]}]
 set top_netlist [expr {$alone ? "" : [setting TOP_NETLIST]}]
 set top_spef [expr {$alone ? "" : [setting TOP_SPEF]}]
 set out [setting FLAT_OUT]
@@ -67,7 +68,7 @@ set reports [setting FLAT_REPORTS timing]
 set label ${mode}_${corner}
 file mkdir $out
 set report [open $out/report.txt w]
-say "flat: $design, mode $mode, corner $corner"
+say "flat: $design, mode $mode, corner $corner[expr {$views ? ", slices by their timing view" : ""}]"
 foreach file [concat $libs $sdcs $slice_netlist $slice_spef $top_netlist $top_spef] {
     if {![file readable $file]} {
         stop "no file $file"
@@ -78,13 +79,21 @@ foreach file [concat $sdcs $slice_netlist $slice_spef $top_netlist $top_spef] {
     say "flat: input $file"
 }
 
+# Name the corner where a report selects it by name
+set scene [setting FLAT_SCENE none]
+if {$scene ne "none"} {
+    define_corners $scene
+}
+
 # Read the libraries of this corner, the kit's first, since the first sets the units
 foreach lib $libs {
     read_liberty $lib
 }
 
 # Link both levels
-read_verilog $slice_netlist
+if {!$views} {
+    read_verilog $slice_netlist
+}
 if {!$alone} {
     read_verilog $top_netlist
 }
@@ -107,7 +116,7 @@ if {$alone} {
     read_spef $slice_spef
 } else {
     read_spef $top_spef
-    foreach slice $slices {
+    foreach slice [expr {$views ? {} : $slices}] {
         read_spef -path $slice $slice_spef
     }
 }
@@ -141,7 +150,7 @@ foreach driver $missing {
     if {$object eq ""} {
         set object [get_ports -quiet $driver]
     }
-    set inside [expr {$alone || [lindex [split $driver /] 0] in $slices}]
+    set inside [expr {$alone || (!$views && [lindex [split $driver /] 0] in $slices)}]
     if {!$inside && $object ne ""} {
         set loads [llength [get_fanout -from $object -pin_levels 1]]
         set cell [expr {[get_property $object is_port] ? "" : [get_property [get_property $object instance] ref_name]}]
@@ -170,21 +179,56 @@ if {$bare} {
 say "flat: every loaded driver is annotated ([llength $missing] bare drivers of spare ports and tie cells)"
 
 # Read the constraints of the mode, with the clocks propagated
-# The slice's constraints hold scan_en by case analysis only under a sign-off mode, so the slice alone is read
-# in that mode, as the flat design holds it from the top.
+# The slice's constraints hold scan_en by case analysis only under a sign-off mode. The slice alone is read in
+# that mode where the top holds scan_en too (func), and without it where the top leaves scan_en free (shift),
+# so that both time the same ports.
 set ::clock_tree_built 1
-if {$alone} {
+if {$alone && [setting FLAT_SIGNOFF_MODE yes] eq "yes"} {
     set ::env(SIGNOFF_MODE) $mode
+}
+
+# Count the top's port delays from the top's own registers
+# The top's constraints count them from the mean clock arrival of the top's registers, since the top is timed
+# against the slices' views. Flat, that mean would take in every slice register as well. The cells behind each
+# slice's clock pin are disabled while the constraints are read, and enabled again after.
+set clock [setting FLAT_PORT_CLOCK clk]
+set clock_pin [setting SLICE_CLOCK_PIN clk]
+set slice_roots {}
+if {!$alone && !$views} {
+    foreach slice $slices {
+        lappend slice_roots {*}[get_pins -of_objects [get_nets $slice/$clock_pin] -filter "is_hierarchical == 0 && direction == input"]
+    }
+    if {[llength $slice_roots] < [llength $slices]} {
+        stop "found [llength $slice_roots] cells behind the clock pins of [llength $slices] slices"
+    }
+    set_disable_timing $slice_roots
 }
 foreach sdc $sdcs {
     read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
 
+# Name the register that the port delays count from
+if {!$alone} {
+    set reference [at_mean_arrival $clock]
+    if {[llength $reference] != 4} {
+        stop "no reference register for the port delays on $clock: $reference"
+    }
+    set reference_pin [get_full_name [lindex $reference 3]]
+    set reference_mean [mean_clock_arrival $clock]
+}
+if {[llength $slice_roots]} {
+    unset_disable_timing $slice_roots
+}
+if {!$alone} {
+    say [format "flat: port delays on %s count from %s, nearest the mean arrival of the top's registers (%.1f ps)" \
+        $clock $reference_pin $reference_mean]
+}
+
 # Derate the SRAMs by 10 percent, because they have a typical view only
 # The slice's own constraints do this. The top's constraints can't, since the top is timed against the
 # slice's timing view, where no SRAM appears.
-if {!$alone} {
+if {!$alone && !$views} {
     set srams [get_lib_cells -quiet [setting FLAT_SRAM_CELLS */fakeram_*]]
     if {![llength $srams]} {
         stop "no SRAM library cell matches [setting FLAT_SRAM_CELLS */fakeram_*]"
@@ -230,8 +274,7 @@ if {"timing" in $reports} {
     # Report the paths that cross each slice's boundary, and those inside it
     # Scan ports are reported apart from the functional ones. A functional port group without a timed path
     # fails, since every one of them carries registered data in both directions.
-    if {!$alone} {
-        set clock_pin [setting SLICE_CLOCK_PIN clk]
+    if {!$alone && !$views} {
         foreach slice $slices {
             set pins [get_pins -of_objects [get_cells $slice]]
             set cells [get_cells $slice/* -filter "is_sequential == 1"]
@@ -261,7 +304,7 @@ if {"timing" in $reports} {
                 }
             }
         }
-    } else {
+    } elseif {$alone} {
         set cells [get_cells * -filter "is_sequential == 1"]
         foreach {check delay} {setup max hold min} {
             set path [worst_path -from $cells -to $cells -path_delay $delay]
@@ -301,10 +344,249 @@ if {"timing" in $reports} {
     }
 }
 
+# Return the rising clock arrival at a clock pin, midway between early and late, or an empty string
+proc clock_midpoint {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![timed $early] || ![timed $late]} {
+        return ""
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# Tell whether a time is finite
+proc timed {value} {
+    expr {[string is double -strict $value] && abs($value) < 1e9}
+}
+
+# Report the sequencer ports against the reference that the top's constraints give them
+if {"ports" in $reports} {
+    if {$alone} {
+        stop "the port report needs the top"
+    }
+    set prefix [setting FLAT_PORT_PREFIX seq_]
+    set inputs [get_ports -quiet -filter "direction == input" ${prefix}*]
+    set outputs [get_ports -quiet -filter "direction == output" ${prefix}*]
+    if {![llength $inputs] || ![llength $outputs]} {
+        stop "no input or no output port matches ${prefix}*"
+    }
+
+    # Report setup and hold at the ports
+    say "flat: timing the ${prefix}* ports"
+    foreach {side search} [list in [list -from $inputs] out [list -to $outputs]] {
+        foreach {check delay} {setup max hold min} {
+            set path [worst_path {*}$search -path_delay $delay]
+            set name ${label}_port_${side}_${check}_ps
+            if {$path eq ""} {
+                figure $name "no timed path" >= 0
+            } else {
+                figure $name [get_property $path slack] >= 0
+                say "path $check [path_line $path]"
+            }
+        }
+    }
+
+    # Report the port registers against the top's mean arrival
+    set times {}
+    foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+        [get_fanin -to $outputs -startpoints_only -only_cells]] {
+        if {[get_full_name $cell] eq "" || ![get_property $cell is_sequential]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+            set time [clock_midpoint $pin]
+            if {$time ne ""} {
+                lappend times $time
+            }
+        }
+    }
+    if {![llength $times]} {
+        stop "no clock arrival at the registers of the ${prefix}* ports"
+    }
+    say "flat: [llength $times] registers at the ${prefix}* ports"
+    figure ${label}_port_register_offset_ps [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $reference_mean}]
+    figure ${label}_port_register_earliest_ps [expr {[tcl::mathfunc::min {*}$times] - $reference_mean}]
+    figure ${label}_port_register_latest_ps [expr {[tcl::mathfunc::max {*}$times] - $reference_mean}]
+
+    # Compare with the top timed against the slices' views
+    # Both read the same top netlist, extraction and constraints, so only the slices' load on their taps may
+    # set them apart.
+    set top_report [setting FLAT_TOP_REPORT none]
+    if {$top_report ne "none"} {
+        if {![file readable $top_report]} {
+            stop "no report of the top alone at $top_report"
+        }
+        set file [open $top_report]
+        set text [read $file]
+        close $file
+        if {![regexp -line {^flat: port delays on \S+ count from (\S+),} $text -> top_reference]} {
+            stop "no reference register in $top_report"
+        }
+        say "flat: the top alone counts its port delays from $top_reference"
+        set tolerance [setting FLAT_PORT_TOLERANCE 1.0]
+        foreach side {in out} {
+            foreach check {setup hold} {
+                set name ${label}_port_${side}_${check}_ps
+                if {![regexp -line "^figure $name (\\S+)" $text -> top_value] || ![string is double -strict $top_value]} {
+                    stop "no figure $name in $top_report"
+                }
+                set flat_value [dict get $values $name]
+                if {![string is double -strict $flat_value]} {
+                    figure ${label}_port_${side}_${check}_gap_ps "no flat figure" <= $tolerance
+                    continue
+                }
+                say [format "flat: %s %.1f ps flat, %.1f ps with the slices' views" $name $flat_value $top_value]
+                figure ${label}_port_${side}_${check}_gap_ps [expr {abs($flat_value - $top_value)}] <= $tolerance
+            }
+        }
+    }
+}
+
+# Write the slack of every port of the slice alone, against its port budgets
+if {"slacks" in $reports} {
+    if {!$alone} {
+        stop "port slacks are written for the slice alone"
+    }
+    set file [open $out/port_slacks.txt w]
+    puts $file "# port setup_slack_ps hold_slack_ps"
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name ne [setting SLICE_CLOCK_PIN clk]} {
+            puts $file "$name [get_property $port slack_max] [get_property $port slack_min]"
+        }
+    }
+    close $file
+    say "flat: port slacks in $out/port_slacks.txt"
+}
+
+# Report each slice's ports against the slice port budgets
+# A port's margin is its flat slack less its slack in the slice alone, where the slice's own constraints set
+# the budgets. Both take the same paths inside the slice, so the difference is what the placement gives or
+# takes against the budget, with the derates and common clock path counted as the timer counts them. A flat
+# input is read at its first cells inside the slice and an output at the slice's own driver.
+if {"budgets" in $reports} {
+    if {$alone || $views} {
+        stop "the budget table needs the slices' netlists"
+    }
+    set slacks_file [setting FLAT_ALONE_SLACKS]
+    if {![file readable $slacks_file]} {
+        stop "no port slacks of the slice alone at $slacks_file"
+    }
+    set file [open $slacks_file]
+    set budgeted [dict create]
+    foreach line [split [read $file] \n] {
+        if {[string match "#*" $line] || [string trim $line] eq ""} {
+            continue
+        }
+        if {[llength $line] != 3} {
+            stop "unparsed line in $slacks_file: $line"
+        }
+        dict set budgeted [lindex $line 0] [list setup [lindex $line 1] hold [lindex $line 2]]
+    }
+    close $file
+    say "flat: slice ports against the slack of the slice alone in $slacks_file"
+
+    # Measure every port of every slice
+    set table [open $out/budgets.txt w]
+    puts $table "# kind mode corner slice check margin_ps port flat_slack_ps"
+    set unmatched 0
+    foreach slice $slices {
+        set worst [dict create]
+        set count [dict create in 0 out 0]
+        set untimed {}
+        set misses 0
+        foreach pin [get_pins -of_objects [get_cells $slice]] {
+            set port [get_property $pin name]
+            if {$port eq $clock_pin} {
+                continue
+            }
+            if {![dict exists $budgeted $port]} {
+                stop "no slack of the slice alone at $port"
+            }
+            set net [get_nets -quiet $slice/$port]
+            if {[llength $net] != 1} {
+                stop "no net $slice/$port inside the slice"
+            }
+            set side [expr {[get_property $pin direction] eq "input" ? "in" : "out"}]
+            if {$side eq "in"} {
+                set cells [get_pins -of_objects $net -filter "is_hierarchical == 0 && direction == input"]
+            } else {
+                set cells [get_pins -of_objects $net -filter "is_hierarchical == 0 && direction == output"]
+            }
+            if {![llength $cells]} {
+                stop "no cell at $slice/$port inside the slice"
+            }
+            set margins {}
+            foreach {check property} {setup slack_max hold slack_min} {
+                set flat {}
+                foreach cell $cells {
+                    set value [get_property $cell $property]
+                    if {[timed $value]} {
+                        lappend flat $value
+                    }
+                }
+                set alone_slack [dict get $budgeted $port $check]
+                if {[llength $flat] && [timed $alone_slack]} {
+                    set flat [tcl::mathfunc::min {*}$flat]
+                    lappend margins $check [list [expr {$flat - $alone_slack}] $flat]
+                } elseif {[llength $flat] || [timed $alone_slack]} {
+                    incr unmatched
+                    say "flat: $slice/$port $check timed [expr {[llength $flat] ? "flat" : "alone"}] only"
+                }
+            }
+            if {![llength $margins]} {
+                lappend untimed $port
+                continue
+            }
+            dict incr count $side
+            foreach {check values} $margins {
+                lassign $values margin flat
+                set key ${side}_${check}
+                if {![dict exists $worst $key] || $margin < [lindex [dict get $worst $key] 0]} {
+                    dict set worst $key [list $margin $port $flat]
+                }
+                if {$margin < 0} {
+                    incr misses
+                    puts $table [format "miss %s %s %s %s %.1f %s %.1f" $mode $corner $slice $key $margin $port $flat]
+                }
+            }
+        }
+
+        # Report the worst port of each check
+        say [format "flat: %s, %d inputs and %d outputs timed, %d misses, untimed on both sides: %s" $slice \
+            [dict get $count in] [dict get $count out] $misses [expr {[llength $untimed] ? [join $untimed {, }] : "none"}]]
+        foreach key {in_setup in_hold out_setup out_hold} {
+            if {![dict exists $worst $key]} {
+                stop "no timed port of $slice for $key"
+            }
+            lassign [dict get $worst $key] margin port flat
+            figure ${label}_${slice}_budget_${key}_ps $margin >= 0
+            say [format "port %s %s/%s, flat slack %.1f ps" $key $slice $port $flat]
+            puts $table [format "worst %s %s %s %s %.1f %s %.1f" $mode $corner $slice $key $margin $port $flat]
+        }
+    }
+    close $table
+    if {$unmatched} {
+        stop "$unmatched port checks timed on one side only"
+    }
+}
+
+# Report the H-tree against the slices' views
+# The stage report's own script runs here on the routed top, with the top's extraction, one corner a session.
+if {"htree" in $reports} {
+    if {!$views} {
+        stop "the H-tree report times the top against the slices' views"
+    }
+    set stage [setting FLAT_STAGE final]
+    set spef $top_spef
+    source [setting HTREE_REPORT_TCL]
+    incr failures $htree_failures
+}
+
 # Report the clock tree in the same session
 if {"clock" in $reports} {
-    if {$alone} {
-        stop "the clock report needs the top"
+    if {$alone || $views} {
+        stop "the clock report needs the slices' netlists"
     }
     source [file join [file dirname [info script]] clock_tree_report.tcl]
 }
