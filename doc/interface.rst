@@ -292,11 +292,17 @@ value and mask, and the rule table bits 79:0 in the key's layout.
 Commands
 ~~~~~~~~
 
-You write CMD, ATTR, VALUE and MASK, then write 1 to CTRL.GO while
-STATUS.BUSY is 0. The block copies CMD, ATTR, VALUE and MASK at that
-GO into a command register that nothing else changes, so you may
-prepare the next command as soon as GO is written. A GO written while
-BUSY is 1 is ignored and changes nothing.
+You write CMD, ATTR, VALUE and MASK, read STATUS until BUSY is 0, and
+then write 1 to CTRL.GO. A GO is taken exactly when STATUS.BUSY is 0 in
+the data phase of the CTRL write. The block then copies CMD, ATTR,
+VALUE and MASK into a command register that nothing else changes, so
+you may prepare the next command as soon as GO is written.
+
+A GO written while BUSY is 1 is ignored. It gets an OKAY response,
+changes no register and is not kept for later, so that command needs a
+new GO once BUSY reads 0. BUSY rises only at a taken GO or a core
+reset, which means that a GO written after a read of BUSY 0 is taken
+unless a core reset comes between the two.
 
 .. list-table::
    :header-rows: 1
@@ -348,9 +354,41 @@ COMMIT issued while the previous epoch is still draining completes at
 once, and the next valid-bit command waits for the lookups of the new
 shadow epoch to leave.
 
-STATUS.BUSY is 1 from the GO until the result is in STATUS.RESULT, and
-also while the core is still busy with a command that an earlier fabric
-reset cut off. STATUS.RESULT keeps the code of the last command:
+STATUS.BUSY is 1 from the GO until the core has released the
+handshake, and also while the core is still busy with a command that
+an earlier fabric reset cut off. The code reaches STATUS.RESULT before
+BUSY falls. The fabric takes the code when it sees the acknowledge,
+and BUSY stays 1 until the core has seen the request fall through its
+synchronizer and the fabric has seen the core's ``busy`` level fall
+through its own. A command has therefore ended only when BUSY reads 0,
+and a GO written as soon as RESULT changes is ignored. In
+``ahb_hclk`` cycles, counted from the first cycle in which STATUS shows
+the new code:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - STATUS.BUSY
+     - STATUS.RESULT
+     - A GO in these cycles
+   * - before 0
+     - 1
+     - code of the previous command
+     - is ignored
+   * - 0 to 2
+     - 1
+     - new code
+     - is ignored
+   * - from 3
+     - 0
+     - new code
+     - is taken
+
+The bench's go_busy run shows BUSY falling at cycle 3. A synchronizer
+that resolves one cycle late moves the fall to cycle 4, which is the
+latest, so you must go by BUSY and not by a count of cycles.
+STATUS.RESULT keeps the code of the last command:
 
 .. list-table::
    :header-rows: 1

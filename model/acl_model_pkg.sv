@@ -64,6 +64,16 @@ package acl_model_pkg;
     endcase
   endfunction
 
+  // GO against STATUS
+  // GO is taken exactly when STATUS.BUSY is 0 in the data phase of the CTRL write. A GO while BUSY is 1
+  // gets OKAY and is dropped, never kept for later. RESULT takes the new code while BUSY is still 1,
+  // and BUSY falls at most BUSY_TAIL_CYCLES fabric cycles after that.
+  localparam int BUSY_TAIL_CYCLES = 4;
+
+  function automatic bit go_taken(logic busy);
+    return busy === 1'b0;
+  endfunction
+
   // Rule key, source class in the top byte
   function automatic logic [KEY_BITS-1:0] rule_key(header_t header, logic [CLASS_BITS-1:0] src_class,
                                                    logic [CLASS_BITS-1:0] dst_class);

@@ -482,6 +482,8 @@ module goldfield_acl_tb;
     logic [1:0] trans;
     bit select;
     bit ready;
+    logic [31:0] until_mask;
+    logic [31:0] until_value;
   } transfer_t;
 
   function automatic transfer_t wr(logic [11:0] addr, logic [31:0] data);
@@ -492,6 +494,8 @@ module goldfield_acl_tb;
     transfer.trans = chance(50) ? HTRANS_NONSEQ : HTRANS_SEQ;
     transfer.select = 1;
     transfer.ready = 1;
+    transfer.until_mask = '0;
+    transfer.until_value = '0;
     return transfer;
   endfunction
 
@@ -502,10 +506,21 @@ module goldfield_acl_tb;
     return transfer;
   endfunction
 
+  // A read that the master repeats in every cycle until its masked data matches
+  function automatic transfer_t rd_until(logic [11:0] addr, logic [31:0] mask, logic [31:0] value);
+    transfer_t transfer;
+    transfer = rd(addr);
+    transfer.until_mask = mask;
+    transfer.until_value = value;
+    return transfer;
+  endfunction
+
   // Transfers run in one process, which keeps a single copy of the master
   transfer_t ahb_list[$];
   logic [31:0] ahb_rdata[$];
   bit ahb_taken[$];
+  int unsigned ahb_cycle[$];
+  transfer_t ahb_issued[$];
   int unsigned ahb_requests;
   int unsigned ahb_served;
 
@@ -522,19 +537,32 @@ module goldfield_acl_tb;
     transfer_t current;
     bit busy_phase;
     int unsigned phase_edge;
+    int repeats;
     ahb_requests = 0;
     ahb_served = 0;
     forever begin
       wait (ahb_served != ahb_requests);
       ahb_rdata = {};
       ahb_taken = {};
+      ahb_cycle = {};
+      ahb_issued = {};
       busy_phase = 0;
+      repeats = 0;
       for (int i = 0; i <= ahb_list.size(); i++) begin
         @(negedge ahb_hclk);
         if (busy_phase) begin
           ahb_taken.push_back(haccept[phase_edge % 16]);
           ahb_rdata.push_back(ahb_hrdata);
+          ahb_cycle.push_back(phase_edge);
+          ahb_issued.push_back(current);
           ahb_hwdata = current.write ? current.data : 32'h0;
+          if (current.until_mask != '0 && (ahb_hrdata & current.until_mask) !== current.until_value &&
+              repeats < 200) begin
+            repeats++;
+            i--;
+          end else begin
+            repeats = 0;
+          end
         end else begin
           ahb_hwdata = 32'h0;
         end
@@ -765,8 +793,13 @@ module goldfield_acl_tb;
     end
   end
 
+  // With load_over_ones set, a slot first gets a match-all pattern, so that its real pattern has to clear
+  // bits in every word whatever the SRAMs held at power-up
+  bit load_over_ones;
+
   task automatic load_slot(int table_id, int global_slot, logic [KEY_BITS-1:0] value, logic [KEY_BITS-1:0] mask,
                            int attr);
+    if (load_over_ones) run(make_command(OP_WRITE_PATTERN, table_id, global_slot, 0, '0, '0), RESULT_DONE, 1);
     run(make_command(OP_WRITE_PATTERN, table_id, global_slot, 0, value, mask), RESULT_DONE);
     run(make_command(OP_WRITE_ATTR, table_id, global_slot, attr), RESULT_DONE, 1);
   endtask
@@ -1017,7 +1050,9 @@ module goldfield_acl_tb;
   // Runs
 
   task automatic test_lookup();
+    load_over_ones = 1;
     load_lookup_tables();
+    load_over_ones = 0;
     check_model_cases();
     add_lookup_headers();
     directed_pct = 70;
@@ -1618,6 +1653,287 @@ module goldfield_acl_tb;
     drain();
   endtask
 
+  // One field a fabric cycle: GO for a CTRL write, W for another write, and for a STATUS read its BUSY
+  // bit followed by RESULT as N, D, R or A
+  function automatic string trace_text(transfer_t list[$], logic [31:0] rdata[$], int first, int last);
+    string text;
+    string letters;
+    letters = "NDRA";
+    text = "";
+    for (int i = first; i <= last && i < list.size(); i++) begin
+      if (text != "") text = {text, " "};
+      if (list[i].write && list[i].addr == REG_CTRL) text = {text, "GO"};
+      else if (list[i].write) text = {text, "W"};
+      else if ($isunknown(rdata[i][5:0])) text = {text, "X"};
+      else text = {text, $sformatf("%b%c", rdata[i][0], letters[rdata[i][5:4]])};
+    end
+    return text;
+  endfunction
+
+  function automatic bit is_go(transfer_t transfer);
+    return transfer.write && transfer.addr == REG_CTRL && transfer.data[0];
+  endfunction
+
+  function automatic bit is_status(transfer_t transfer);
+    return !transfer.write && transfer.addr == REG_STATUS;
+  endfunction
+
+  // BUSY rises only at a taken GO or a reset, so BUSY 0 read in the cycle before a GO still holds in the
+  // GO's own data phase. That GO must be taken, and the read in the cycle after it then shows BUSY 1.
+  function automatic int check_go_rule(transfer_t list[$], logic [31:0] rdata[$], string what);
+    int certain;
+    certain = 0;
+    for (int i = 1; i + 1 < list.size(); i++) begin
+      if (is_go(list[i]) && is_status(list[i - 1]) && is_status(list[i + 1]) && go_taken(rdata[i - 1][0])) begin
+        certain++;
+        if (rdata[i + 1][0] !== 1'b1)
+          fail($sformatf("%s: GO in fabric cycle %0d, after STATUS read %h, was lost (STATUS %h after it)", what,
+                         ahb_cycle[i], rdata[i - 1], rdata[i + 1]));
+      end
+    end
+    return certain;
+  endfunction
+
+  // Index of the first STATUS read from index first on that satisfies a test, else -1
+  function automatic int find_read(transfer_t list[$], logic [31:0] rdata[$], int first, int busy, int code);
+    for (int i = first; i < list.size(); i++) begin
+      if (!is_status(list[i])) continue;
+      if (busy >= 0 && rdata[i][0] !== 1'(busy)) continue;
+      if (code >= 0 && rdata[i][5:4] !== 2'(code)) continue;
+      return i;
+    end
+    return -1;
+  endfunction
+
+  int unsigned bubble_req_fell;
+
+  always @(negedge seq_bubble_req) bubble_req_fell = hedge;
+
+  task automatic test_go_busy();
+    rule_fields_t fields;
+    command_t pattern;
+    command_t follow;
+    command_t first;
+    command_t second;
+    transfer_t list[$];
+    logic [31:0] rdata[$];
+    bit taken[$];
+    logic [KEY_BITS-1:0] value;
+    logic [KEY_BITS-1:0] mask;
+    logic [1:0] code;
+    int go_count;
+    int unsigned first_cycle;
+    int unsigned last_cycle;
+    int free_cycle;
+    int done_index;
+    int free_index;
+    int go_index;
+    int tail;
+    int go_delay;
+    transfer_t issued[$];
+    bit go_was_taken;
+    int in_tail;
+    int past_tail;
+    string outcome;
+    random_pct = 10;
+    traffic(90, 80);
+
+    // the cycles between RESULT and BUSY of a short command, with a second GO while it runs; a refused
+    // command first makes the old RESULT differ from the new one
+    first = make_command(OP_WRITE_ATTR, TABLE_RULE, at(4, 60), 1);
+    second = make_command(3'd0, TABLE_RULE, at(4, 61));
+    run(make_command(3'd7, TABLE_RULE, at(4, 61)), RESULT_REFUSED, 1);
+    stage(first);
+    wait_idle();
+    note_go(first);
+    list = {};
+    list.push_back(wr(REG_CTRL, 32'd1));
+    list.push_back(wr(REG_CMD, cmd_word(second)));
+    list.push_back(rd(REG_STATUS));
+    list.push_back(wr(REG_CTRL, 32'd1));
+    for (int i = 0; i < 24; i++) list.push_back(rd(REG_STATUS));
+    ahb_run(list, rdata, taken);
+    void'(check_go_rule(list, rdata, "GO while WRITE_ATTR runs"));
+    done_index = find_read(list, rdata, 0, -1, RESULT_DONE);
+    free_index = find_read(list, rdata, 0, 0, -1);
+    progress($sformatf("STATUS from the GO in fabric cycle %0d: %s", ahb_cycle[0],
+                       trace_text(list, rdata, 0, list.size() - 1)));
+    tail = BUSY_TAIL_CYCLES;
+    if (done_index < 0 || free_index < done_index) begin
+      fail("STATUS did not read DONE ahead of BUSY 0");
+    end else begin
+      tail = ahb_cycle[free_index] - ahb_cycle[done_index];
+      progress($sformatf("RESULT read DONE %0d fabric cycles after the GO, and BUSY fell %0d cycles later",
+                         ahb_cycle[done_index] - ahb_cycle[0], tail));
+      if (tail > BUSY_TAIL_CYCLES) fail($sformatf("BUSY fell %0d fabric cycles after RESULT", tail));
+    end
+    wait_idle();
+    if (last_result !== RESULT_DONE)
+      fail($sformatf("a GO while WRITE_ATTR ran gave RESULT %s", result_name(last_result)));
+    settle(first, RESULT_DONE);
+
+    // GO a set number of fabric cycles after STATUS first reads DONE
+    in_tail = 0;
+    past_tail = 0;
+    for (int delay = 1; delay <= tail + 2; delay++) begin
+      run(make_command(3'd7, TABLE_RULE, at(4, 61)), RESULT_REFUSED, 1);
+      first = make_command(OP_WRITE_ATTR, TABLE_RULE, at(4, 60), 8 + delay);
+      stage(first);
+      wait_idle();
+      note_go(first);
+      list = {};
+      list.push_back(wr(REG_CTRL, 32'd1));
+      list.push_back(wr(REG_CMD, cmd_word(second)));
+      list.push_back(rd_until(REG_STATUS, 32'h30, 32'(RESULT_DONE) << 4));
+      for (int i = 1; i < delay; i++) list.push_back(rd(REG_STATUS));
+      list.push_back(wr(REG_CTRL, 32'd1));
+      for (int i = 0; i < 8; i++) list.push_back(rd(REG_STATUS));
+      ahb_run(list, rdata, taken);
+      issued = ahb_issued;
+      go_index = issued.size() - 9;
+      void'(check_go_rule(issued, rdata, "GO after DONE"));
+      done_index = find_read(issued, rdata, 0, -1, RESULT_DONE);
+      go_delay = (done_index >= 0) ? ahb_cycle[go_index] - ahb_cycle[done_index] : -1;
+      if (go_delay != delay) fail($sformatf("GO landed %0d fabric cycles after DONE, not %0d", go_delay, delay));
+      wait_idle();
+      go_was_taken = (last_result === RESULT_REFUSED);
+      if (go_was_taken) outcome = "taken";
+      else outcome = "dropped";
+      if (!go_was_taken && last_result !== RESULT_DONE)
+        fail($sformatf("RESULT %s after a GO behind WRITE_ATTR", result_name(last_result)));
+      if (go_was_taken && rdata[go_index + 1][0] !== 1'b1) fail("a taken GO read BUSY 0 in the next cycle");
+      if (!go_was_taken && go_taken(rdata[go_index - 1][0])) fail("a GO written after BUSY read 0 was dropped");
+      settle(first, RESULT_DONE);
+      if (go_was_taken) settle(second, RESULT_REFUSED);
+      if (rdata[go_index - 1][0] === 1'b1) in_tail++;
+      else past_tail++;
+      progress($sformatf("GO %0d fabric cycles after STATUS first read DONE: %s, STATUS %s", delay, outcome,
+                         trace_text(issued, rdata, done_index, go_index + 3)));
+    end
+    if (in_tail == 0 || past_tail == 0)
+      fail($sformatf("the GOs met BUSY 1 behind DONE %0d times and BUSY 0 %0d times, both are needed", in_tail,
+                     past_tail));
+
+    // GO again and again while a pattern write that a fabric reset cut off still runs in the core
+    fields = any_fields();
+    fields.dst_port = 143;
+    rule_pattern(fields, value, mask);
+    pattern = make_command(OP_WRITE_PATTERN, TABLE_RULE, at(4, 51), 0, value, mask);
+    stage(pattern);
+    wait_idle();
+    note_go(pattern);
+    ahb_write(REG_CTRL, 32'd1);
+    wait (usable_bubbles > 40);
+    progress("fabric reset during WRITE_PATTERN, then GO while the core still writes");
+    fabric_reset_release(2);
+    follow = make_command(OP_SET_VALID, TABLE_RULE, at(4, 51));
+    list = {};
+    list.push_back(rd(REG_STATUS));
+    list.push_back(rd(REG_STATUS));
+    list.push_back(rd(REG_STATUS));
+    list.push_back(wr(REG_CMD, cmd_word(follow)));
+    ahb_run(list, rdata, taken);
+    if (taken[0] || taken[1] || !taken[2]) fail("transfers at E1 to E3 were taken wrongly");
+    if (rdata[2] !== 32'h1) fail($sformatf("STATUS at E3 read %h, expected BUSY 1 and RESULT NONE", rdata[2]));
+    go_count = 0;
+    first_cycle = 0;
+    while (usable_bubbles < 2 * WORDS - 120) begin
+      list = {};
+      for (int i = 0; i < 8; i++) begin
+        list.push_back(rd(REG_STATUS));
+        list.push_back(wr(REG_CTRL, 32'd1));
+      end
+      list.push_back(rd(REG_STATUS));
+      ahb_run(list, rdata, taken);
+      void'(check_go_rule(list, rdata, "fabric reset"));
+      for (int i = 0; i < list.size(); i += 2) begin
+        if (rdata[i] !== 32'h1)
+          fail($sformatf("STATUS read %h in fabric cycle %0d while the core still writes", rdata[i], ahb_cycle[i]));
+      end
+      if (first_cycle == 0) first_cycle = ahb_cycle[0];
+      last_cycle = ahb_cycle[list.size() - 1];
+      go_count += 8;
+    end
+    progress($sformatf("%0d GOs in fabric cycles %0d to %0d, STATUS read 1N in every cycle between them", go_count,
+                       first_cycle, last_cycle));
+
+    // BUSY falls once the core is idle, and none of those GOs was kept
+    free_cycle = -1;
+    for (int round = 0; round < 100 && free_cycle < 0; round++) begin
+      list = {};
+      for (int i = 0; i < 8; i++) list.push_back(rd(REG_STATUS));
+      ahb_run(list, rdata, taken);
+      foreach (rdata[i]) begin
+        if (rdata[i][5:4] !== RESULT_NONE) fail($sformatf("STATUS read %h after the fabric reset", rdata[i]));
+        if (free_cycle < 0 && rdata[i][0] === 1'b0) begin
+          free_cycle = ahb_cycle[i];
+          if (seq_bubble_req !== 1'b0) fail("STATUS.BUSY fell while the pattern write still asks for bubbles");
+        end
+      end
+    end
+    if (free_cycle < 0) begin
+      fail("STATUS.BUSY never fell after the fabric reset");
+    end else begin
+      progress($sformatf("STATUS read 0N from fabric cycle %0d, %0d cycles after seq_bubble_req fell", free_cycle,
+                         free_cycle - int'(bubble_req_fell)));
+      if (free_cycle - int'(bubble_req_fell) > BUSY_TAIL_CYCLES)
+        fail($sformatf("STATUS.BUSY fell %0d fabric cycles after the core", free_cycle - int'(bubble_req_fell)));
+    end
+    fabric_cycles(40);
+    expect_read(REG_STATUS, 32'h0, "STATUS 40 fabric cycles after BUSY fell, with no GO since");
+    if (seq_bubble_req !== 1'b0) fail("a pattern write started with no GO");
+    settle(pattern, RESULT_DONE);
+    last_result = RESULT_NONE;
+
+    // a SET_VALID would make the slot valid, and WRITE_ATTR would then be refused
+    run(make_command(OP_WRITE_ATTR, TABLE_RULE, at(4, 51), 3), RESULT_DONE);
+    progress("no GO written while BUSY read 1 ran");
+
+    // GO in every other fabric cycle while BUSY falls after a fabric reset
+    fields.dst_port = 993;
+    rule_pattern(fields, value, mask);
+    pattern = make_command(OP_WRITE_PATTERN, TABLE_RULE, at(4, 52), 0, value, mask);
+    stage(pattern);
+    wait_idle();
+    note_go(pattern);
+    ahb_write(REG_CTRL, 32'd1);
+    wait (usable_bubbles > 40);
+    progress("fabric reset during WRITE_PATTERN, then GO while BUSY falls");
+    fabric_reset_release(2);
+    follow = make_command(OP_WRITE_ATTR, TABLE_RULE, at(4, 52), 4);
+    list = {};
+    list.push_back(rd(REG_STATUS));
+    list.push_back(rd(REG_STATUS));
+    list.push_back(wr(REG_CMD, cmd_word(follow)));
+    list.push_back(wr(REG_ATTR, 32'(follow.attr)));
+    ahb_run(list, rdata, taken);
+    wait (usable_bubbles >= 2 * WORDS - 8);
+    list = {};
+    for (int i = 0; i < 14; i++) begin
+      list.push_back(rd(REG_STATUS));
+      list.push_back(wr(REG_CTRL, 32'd1));
+    end
+    list.push_back(rd(REG_STATUS));
+    ahb_run(list, rdata, taken);
+    progress($sformatf("from fabric cycle %0d: %s", ahb_cycle[0], trace_text(list, rdata, 0, list.size() - 1)));
+    if (check_go_rule(list, rdata, "BUSY falling after a fabric reset") == 0 && find_read(list, rdata, 0, 0, -1) >= 0)
+      fail("no GO followed a read of BUSY 0");
+    if (seq_bubble_req !== 1'b0) fail("the pattern write outlasted the GOs");
+    settle(pattern, RESULT_DONE);
+    note_go(follow);
+    last_result = RESULT_NONE;
+    wait_result(follow, RESULT_DONE, code);
+    if (code !== RESULT_DONE) fail($sformatf("no GO was taken once BUSY fell, RESULT %s", result_name(code)));
+    settle(follow, code);
+
+    // the written slots take part in lookups from here on
+    set_valid(TABLE_RULE, at(4, 51));
+    set_valid(TABLE_RULE, at(4, 52));
+    commit();
+    core_cycles(100);
+    drain();
+  endtask
+
   task automatic test_workload();
     rule_fields_t fields;
     int unsigned nonbubble;
@@ -1776,6 +2092,7 @@ module goldfield_acl_tb;
     traffic_on = 0;
     directed_pct = 0;
     random_pct = 20;
+    load_over_ones = 0;
     last_result = RESULT_NONE;
     model = new();
     traffic(60, 100);
@@ -1800,7 +2117,11 @@ module goldfield_acl_tb;
       "refuse": test_refuse();
       "bubble": test_bubble();
       "core_reset": test_core_reset();
-      "fabric_reset": test_fabric_reset();
+      "fabric_reset": begin
+        test_fabric_reset();
+        test_go_busy();
+      end
+      "go_busy": test_go_busy();
       "handshake": test_handshake();
       "workload": test_workload();
       "random": test_random();
