@@ -27,3 +27,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 4.0
 uncertainty_ns = [0.008, 0.060]
+
+# Outline fixed at RTL freeze by 63% utilization: 274.32 x 248.16 um
+[[goal]]
+figure = "die_area_um2"
+min = 67400
+max = 68076

@@ -83,3 +83,9 @@ min = 1410
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 25
+
+# Die fixed at RTL freeze around the slices: 1,143.29 x 553.77 um
+[[goal]]
+figure = "die_area_um2"
+min = 626800
+max = 633120
