@@ -45,23 +45,26 @@ runs by their names in the run table.
        tap and 350 ps inside a slice give 690 to 740 ps against 650.
      - serious
      - At most 300 ps pin to tap and 320 ps tap to flop, SLVT clock
-       buffers, double width and spacing on the trunk and H-tree.
-     - slice tree: 316.9 ps tap to flop at SS (run slice-route-23); H-tree
-       report and clock report: the taps agree within 7.4 ps but arrive at
-       307 to 313 ps at SS against 300 (open, runs top-route-1 to -5), the
-       latest top register arrives at 647.1 ps against 650, and the flat
-       skew is 74.5 ps (top-route-5, run flat-2)
+       buffers, forks of the H-tree split into buffer pairs. The wide
+       rule planned for the trunk and H-tree is drawn at the least width
+       by the router on M2 to M7.
+     - slice tree: 309.1 ps tap to flop at SS (run slice-route-25); clock
+       report of top-route-13 on sign-off's parasitics: taps at about 330
+       ps and 12.7 ps apart, insertion 656.3 ps, flat skew 71.2 ps (taps
+       and insertion open)
    * - R4
      - An SRAM clock offset of 50 ps at SS shrinks to about 28 ps at FF,
        while the typical-only macro keeps its 50 ps hold. Up to 3,588
        macro inputs a slice miss hold by 5 to 10 ps.
      - serious
-     - The offset is at least 50 ps at FF (about 90 ps at SS). Skew is
-       measured over flops, and the offset is reported apart.
-     - routed slice (run slice-route-23): SRAM clock pins 44.0 ps ahead
-       of the mean flop at FF, short of 50 and open, with hold met at SS
-       and FF and hold cells 4.02% of cell area by the budget check in
-       CI
+     - The SRAM clock pins lead the mean flop by at least 30 ps at FF, a
+       figure derived from the SRAM inputs' hold in sign-off
+       (Goldfield-ACL specification, section Clock tree). Skew is
+       measured over flops, and the lead is reported apart.
+     - routed slice (run slice-route-25): lead 36.3 ps at FF by the
+       budget check in CI; the worst SRAM input holds by 17.5 ps at FF
+       with OCV in sign-off's timer on sign-off's parasitics (run
+       slice-signoff-3); hold cells 2.63% of cell area
    * - R5
      - The kit's macro model ORs a write. A freed slot that matched port 80
        and is rewritten for port 443 still matches port 336 after commit.
@@ -96,7 +99,7 @@ runs by their names in the run table.
        held from one core cycle before ``ack`` rises until ``req`` falls,
        and sampled as qualified data.
      - refuse, sign-off crossing check (passes on the routed top, run
-       top-signoff-1)
+       top-signoff-2)
    * - R9
      - Slices left reset about three cycles after the top, and no port
        said when headers were accepted again.
@@ -138,13 +141,15 @@ runs by their names in the run table.
        count the clock insertion delay.
      - serious
      - The ``seq_`` ports are constrained against the mean clock arrival
-       at their port registers, and the integration notes require the
-       sequencer's clock to arrive with that latency at every corner.
-     - sign-off timing of ``goldfield_acl`` (run top-signoff-1): the
-       ``seq_`` inputs miss setup at SS by up to 4.3 ps, and their port
-       registers stood up to 57 ps from the mean arrival; on the final
-       routing (top-check-5) one ``seq_`` input misses hold by 6.8 ps at
-       FF and the port registers stand 54 ps from the mean (open)
+       of the top's registers, the port registers hang on an H-tree
+       branch of their own that is balanced to that mean, and the
+       integration notes give the latency the sequencer's clock must
+       match at every corner (619.6, 493.2 and 424.9 ps at SS, TT and
+       FF).
+     - sign-off timing of ``goldfield_acl`` (run top-signoff-2): setup
+       met at every ``seq_`` port; the inputs miss hold by up to 28.8 ps
+       at SS, and the port registers stand up to 36.7 ps (SS) and 38.1 ps
+       (FF) from the mean against 35 (open)
    * - R15
      - After a short core reset, ``ack`` rose and fell before the fabric
        saw it, so a command reported ABORTED could still run.
@@ -163,8 +168,22 @@ runs by their names in the run table.
        and merge in the next stage, which uses one of the two spare
        cycles. Latency becomes 24 against the limit of 25.
      - placed top timing at SS (runs top-place-3 to -7), routed
-       top timing (run top-signoff-1), and the bench figure
-       ``latency_cycles``
+       top timing (run top-signoff-2, where setup is met), and the
+       bench figure ``latency_cycles``
+   * - R17
+     - A fabric reset during a WRITE_PATTERN, after which software
+       writes a new command and GO while the core still runs the old
+       one. Also, RESULT shows DONE about three fabric cycles before a
+       GO can be taken. The plan did not say whether such a GO is
+       dropped, kept, stalled or answered with an error.
+     - moderate
+     - None needed in the RTL. STATUS.BUSY is the same term (``req``,
+       synchronized ``ack`` or synchronized ``busy``) that holds off GO,
+       so a GO is taken exactly when BUSY reads 0, and one written
+       while BUSY is 1 gets OKAY and is not kept. The interface
+       document now states this, and that a command has ended only when
+       BUSY reads 0, up to four fabric cycles after RESULT changes.
+     - go_busy, which the fabric_reset run also runs
 
 The random run (three seeds) mixes all of these cases, and the workload
 run measures throughput.

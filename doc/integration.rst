@@ -3,12 +3,32 @@ Goldfield-ACL integration notes
 
 Goldfield-ACL is delivered as one hard block, ``goldfield_acl``, with its
 eight ``acl_slice`` partitions inside. Its outline is 1,143.29 x 553.77 um
-as derived in the specification, and it is fixed at RTL freeze. Signals
-use M1 to M7, and M8 and M9 carry power only. The sequencer ports, ``clk``
-and ``rst_n`` are centred on the south edge. The AHB-Lite ports,
-``ahb_hclk``, ``ahb_hresetn`` and the scan ports are on the west edge,
-within the spine. The ports themselves are given in Goldfield-ACL
-interfaces.
+as derived in the specification, and it is fixed at RTL freeze. The ports
+themselves are given in Goldfield-ACL interfaces.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What the block uses
+     - What you must provide or keep clear
+   * - Pins
+     - Sequencer ports, ``clk`` and ``rst_n`` centred on the south edge on
+       M5; AHB-Lite ports, ``ahb_hclk``, ``ahb_hresetn``, ``scan_en`` and
+       the scan ports on the west edge on M4 and M6, within the spine
+     - Reach each pin from outside the outline on its own layer
+   * - Signal layers
+     - M1 to M7 over the whole outline
+     - No chip wiring over the block on M1 to M7
+   * - Supply layers
+     - M8 and M9 straps over the whole outline; the M9 straps are the
+       supply pins
+     - Bumps on the M9 straps (section Power); no chip wiring on M8 or M9
+       over the block
+   * - Keep-outs
+     - The outline itself, with cells in the spine, the south strip, the
+       channels and the edge margins
+     - Nothing placed inside the outline
 
 Clocks
 ------
@@ -41,13 +61,35 @@ Sequencer clock latency
 
 The sequencer keeps 461 ps of each cycle at every ``seq_`` port and leaves
 248 ps inside the block. Those 248 ps are counted from the mean clock
-arrival at the block's ``seq_`` port registers, not from the ``clk`` pin.
-You must therefore clock the sequencer's registers that drive and capture
-these ports with the same latency from ``clk`` as the block's mean
-arrival at its ``seq_`` port registers, at every corner. The block's
-timing views give that latency for SS and FF once the clock tree is
-built. Any difference comes out of the 248 ps when the sequencer's clock
-is earlier, and out of the hold margin when it is later.
+arrival of every ``clk`` register of the block's top level (the slices'
+registers are not counted), not from the ``clk`` pin. The block's
+sequencer port registers are balanced to that mean. You must therefore
+clock the sequencer's registers that drive and capture these ports with
+the same latency from ``clk`` at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Latency from ``clk`` to the mean register (ps)
+     - Port registers' worst distance from it (ps)
+   * - SS
+     - 619.6
+     - 36.7
+   * - TT
+     - 493.2
+     - 33.4
+   * - FF
+     - 424.9
+     - 38.1
+
+The figures come from sign-off's timing of the routed block on its own
+parasitics (run top-check-13, repeated by top-signoff-2). The port
+registers' distance is over the limit of 35 ps at SS and FF, which is an
+open item. Any difference in the sequencer's latency comes out of the 248
+ps when the sequencer's clock is earlier, and out of the hold margin when
+it is later, and the hold margin at the sequencer inputs is already short
+(section Open items).
 
 Port budgets
 ------------
@@ -136,8 +178,16 @@ The block has 36 scan chains, all on the west edge, with one
 
 The lengths and parities are those of the routed netlists, traced by
 ``make scan-shift-goldfield_acl``, which also shifts patterns through all
-36 chains. The kit's scan flop has only an inverted output, so you must
-compare each chain against its own parity.
+36 chains (longest 2,724 flops). The kit's scan flop has only an inverted
+output, so you must compare each chain against its own parity.
+
+To shift, hold both resets high, set ``scan_en`` high and clock both
+clock ports at 250 MHz. To capture, set ``scan_en`` low for the capture
+edge. ``scan_en`` must settle within 1.6 ns after each shift edge, counted
+from the block's mean register arrival. Inside, the top's tree and the
+slices' trees take at most 900 ps each by the specification's budget
+(Goldfield-ACL specification, section Budgets), and the routed block
+meets shift setup with 934.6 ps to spare at SS (run top-check-12).
 
 Power
 -----
@@ -152,38 +202,88 @@ straps. VDD bumps sit at (10.8 + 43.2i, 21.6 + 43.2j) um and VSS bumps at
 as an ideal source at the nominal voltage, fed into its strap at three
 points under a 16 um pad. This grid is an assumption for the drop
 analysis only. If your bump map differs, the top's 2% share of the 3%
-limit must be checked again with it. The SRAMs alone draw 446 mA (208
-at 1.5 mW), about 1.3 mA for each of the 351 VDD bumps. The feed points
-are listed in the top's sign-off configuration, written by ``make
-bump-sources`` from the die size.
+limit must be checked again with it. The feed points are listed in the
+top's sign-off configuration, written by ``make bump-sources`` from the
+die size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power at TT
+     - Current at 0.7 V
+     - Run
+   * - One slice, SRAMs included
+     - 160.7 mW
+     - 229.5 mA
+     - slice-signoff-4
+   * - The top's own cells
+     - 12.7 mW
+     - 18 mA
+     - the top's power check on a routed top of the same tree
+   * - The whole block
+     - about 1,298 mW
+     - about 1.85 A
+     - sum of the above
+
+The 3% static drop is split as 1% inside a slice and 2% in the top's
+grid. A slice drops 0.40% on VDD and 0.47% on VSS on its own
+(slice-signoff-4). The top's part is judged by the project's own grid
+check (``make ir-grid``), which loads each slice over its own pin feeds.
+On the delivered layout it reads 2.43% on VDD and 2.82% on VSS for the
+top's part, so the 2% share is not met (section Open items).
 
 Hand-off views
 --------------
+
+``make handoff`` writes every view of both levels into ``build/handoff``,
+with a manifest (``manifest.csv``) that gives each file's size, checksum,
+stage digest and the commit that made it.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Content
-     - Make target
    * - GDS
-     - one merged layout, slices included
-     - ``make goldfield_acl-final``, ``results/.../6_final.gds``
-   * - Netlist
-     - top and ``acl_slice``, Verilog
-     - ``make goldfield_acl-final``, each level's ``6_final.v``
+     - ``goldfield_acl.gds``, one layout with the eight slices merged in
+   * - LEF
+     - ``goldfield_acl.lef`` (the whole block) and ``acl_slice.lef``
+   * - Liberty
+     - both levels at SS, TT and FF, each written in a session of its own
+       from constraints without a driving cell
+   * - Netlists
+     - ``goldfield_acl.v`` and ``acl_slice.v``, Verilog
    * - SPEF
-     - top and ``acl_slice``, one RC corner (the kit has one)
-     - ``make goldfield_acl-final``, each level's ``6_final.spef``
+     - both levels at SS, TT and FF (the kit has one set of RC rules, so
+       the three files agree)
    * - SDC
-     - functional and shift modes
-     - ``constraints/goldfield_acl_func.sdc``, ``constraints/goldfield_acl_shift.sdc``
-   * - LEF and Liberty of the whole block
-     - not written yet; the slice's are (``make acl_slice-views``)
-     -
+     - functional and shift modes of both levels
 
-The files under ``results`` lie in ``build/goldfield_acl/results/asap7/goldfield_acl/base``
-and ``build/acl_slice/results/asap7/acl_slice/base``.
+The SDC files source the sign-off command's helper for port delays
+(``at_mean_arrival``), so you need that helper, or the resolved delays of
+the section Sequencer clock latency, to read them. A resolved SDC is not
+written yet. The Liberty views cover the functional mode. The SRAM macro
+has a typical view only, so every timing figure in these views that runs
+through an SRAM is an estimate.
 
-The SRAM macro has a typical view only, so every timing figure in these
-views that runs through an SRAM is an estimate.
+Open items
+----------
+
+These stand in the block's pending list with their figures, and you
+should know of them before you integrate the block. The block's DRC finds
+no rule broken beyond those that the kit's own blocks break too, and its
+LVS passes (run top-signoff-2).
+
+* Hold at the sequencer inputs is missed by up to 28.8 ps at SS, 21.1 ps
+  at TT and 15.0 ps at FF, at about 194 inputs, in both modes. A later
+  sequencer clock makes it worse.
+* The sequencer port registers stand up to 36.7 ps (SS) and 38.1 ps (FF)
+  from the mean register against the 35 ps limit.
+* Clock slew at TT is 61.86 ps against 60 at one group of 53 registers.
+* The clock taps arrive at about 330 ps at SS against 300, and the
+  insertion is 656.3 ps against 650, on sign-off's parasitics.
+* The top's share of the static drop is 2.43% on VDD and 2.82% on VSS
+  against 2%, with the bump grid of the section Power.
+* The top alone has 37.0% SLVT cells against the 28% that each slice
+  meets; over both levels the share is 10.2%.

@@ -463,32 +463,62 @@ only.
 Clock tree
 ----------
 
-A scripted H-tree on M6 and M7 runs from the spine centre to one tap per
-slice at the centre of its port edge, with buffers at each branch in the
-spine. Each slice builds its own tree from its tap. The top's stations
-hang off the nearest H-tree node with a delay that puts them at the
-slices' mean register arrival at both corners.
+A scripted H-tree on M6 and M7 runs from the clock pin up the middle
+channel to the spine centre, and branches west and east along the spine
+to one tap per slice at the centre of its port edge. Each fork of the
+tree is a pair of buffers side by side, one for each way, so that no
+node drives more than one segment. A branch of the same shape runs from
+the spine centre down to the south strip for the sequencer port
+registers. Each slice builds its own tree from its tap. The top's other
+registers hang off the nearest node on branches that the tree builder
+fills, delayed to the slices' mean register arrival at both corners.
 
 Insertion delay must stay within 650 ps at SS. It is split as at most 300
 ps from the clock pin to a tap and 320 ps from a tap to a flop, which
 leaves 30 ps of the 650. Every tap is 725 um of wire from the pin (288 um
-up the middle channel, 278 um along the spine and 159 um to the tap). At
-about 0.4 ps/um with SLVT clock buffers and double-width, double-spacing
-wires on the trunk and H-tree (an estimate), that is about 290 ps. Inside
-a slice the farthest flop is about 305 um from the tap.
+up the middle channel, 278 um along the spine and 159 um to the tap).
+Inside a slice the farthest flop is about 305 um from the tap.
+
+The router draws a wide rule on M2 to M7 at the least width, because the
+kit's cuts would have to be as wide as the metal, so the tree runs on
+least-width M6 and M7. There a BUFx16f stage over 143 um costs 55 to 70
+ps, about 0.41 ps/um, and shorter segments cost as much in buffers as
+they save in wire. On the router's extraction the taps arrive at 290 to
+298 ps at SS, within 7 ps of each other, and the insertion is 623 ps
+(clock report of top-route-13). Sign-off's extraction makes the tree's
+wire delays about 30% longer: there the taps arrive at about 330 ps and
+12.7 ps apart, and the insertion is 656.3 ps. The sign-off figures are
+the ones that count, so the 300 ps part, the 10 ps tap spread and the
+650 ps total are all missed by the top, and stand in the pending list.
 
 Tap arrivals must agree within 10 ps. Skew across both levels, over the
 flip-flop clock pins of the core domain in the flat design, must stay
 within 120 ps, so a slice's own flops must spread by about 100 ps at
 most.
 
-The SRAM clock pins are clocked at least 50 ps ahead of the slice's flops
-at FF (about 90 ps at SS, since the same buffers are slower there). A
-write-data pin driven by a nearby scan flop then sees the flop's 27 ps
-clock to output at FF plus the 50 ps offset, against the macro's 50 ps
-hold and 8 ps of hold uncertainty, which leaves about 19 ps. The offset is
-taken from the address and write-data paths, which have setup margin, and
-gives the read paths 90 ps at SS. Note that the lower row's clock pins are
+The SRAM clock pins are clocked ahead of the slice's flops, so that the
+macro's 50 ps hold at every corner is met by clock lead rather than by
+hold buffers on 3,588 inputs. The plan asked for 50 ps at FF. The routed
+slice reaches 36.3 ps (mean flop against the latest SRAM clock pin, run
+slice-route-25): two more delay cells at the flop tree's root would add
+about 30 ps of lead and 50 ps of tap-to-flop insertion, which the 320 ps
+budget does not hold. The lead that the inputs need is therefore taken
+from sign-off's hold check at FF with OCV. There the worst SRAM input is
+a write-data pin driven through one inverter by a scan flop of the
+update engine, and it holds by 17.5 ps:
+
+.. code-block:: text
+
+   182.6  clock at the launching flop, FF
+    62.9  clock to output and inverter
+   170.8  clock at the SRAM (8 ps uncertainty and 50 ps hold follow)
+    17.5  slack (run slice-signoff-3)
+
+So the mean lead may fall by about 17 ps, to about 19 ps, before any SRAM
+input misses hold. The lead must stay at 30 ps or more at FF, which keeps
+11 ps for the difference between the flow's and sign-off's extraction.
+The lead is taken from the address and write-data paths, which have setup
+margin, and gives the read paths 80 ps at SS. Note that the lower row's clock pins are
 the slice's farthest sinks, about 390 um from the tap, yet must be its
 earliest, so those 13 pins need a branch of their own. The SRAM offset is
 reported apart from the skew figure.
@@ -496,18 +526,24 @@ reported apart from the skew figure.
 Power
 -----
 
-Each slice has M1 and M2 rails, M5 straps that cross the macros' M4
-stripes, and M6 straps that are its supply pins. The top has its own
-lower grid in the spine, the strip and the channels, M7 straps that reach
-the slices' M6, and an M8 and M9 mesh fed from the bump grid assumed in
-the integration notes.
+Each slice has M1 and M2 rails, M5 straps every 2.7 um that cross the
+macros' M4 stripes, and M6 straps every 21.6 um, with two more pairs over
+the upper channels, that are its supply pins. The top has its own lower
+grid in the spine, the strip and the channels, ground straps on M3 that
+tie the south edge's rail to the rails above it, M7 straps that reach the
+slices' M6, and an M8 and M9 mesh with two straps of each rail in every
+21.6 um, fed from the bump grid assumed in the integration notes.
 
 The static IR drop limit of 3% per rail is shared as 1% inside a slice and
 2% at the top, because a slice's drop adds to that of the top grid that
 feeds it. Of the nominal 0.7 V that is 7 mV and 14 mV. Every SRAM is
 counted at 1.5 mW, so the macros draw 39 mW (56 mA) in each slice and 312
-mW (446 mA) in all. The logic's share comes from the workload's activity
-and has not been measured yet.
+mW (446 mA) in all. With the logic, a slice draws 160.7 mW (229.5 mA) at
+TT (run slice-signoff-4), and the whole block about 1.3 W. A slice drops
+0.40% on VDD and 0.47% on VSS inside its share. The top's part is
+judged by the project's grid check, which loads each slice over its own
+pin feeds, because sign-off's check loads each slice at the centres of
+its pin shapes.
 
 Test and power structures
 -------------------------
@@ -605,9 +641,13 @@ an output 248 - 21 = 227 ps for clock to output (65 ps) and the pin's
 buffer. Both fit only with the registers in the south port strip next to
 their pins.
 
-The 248 ps are counted from the mean clock arrival at those port
-registers (the ``seq_`` delays are set against that arrival), not from
-the ``clk`` pin. The sequencer must therefore be clocked with a matching
+The 248 ps are counted from the mean clock arrival of every core-clock
+register of the top (the ``seq_`` delays are set against that arrival),
+not from the ``clk`` pin. The port registers hang on one branch of the
+H-tree, which is delayed to that mean twice: on placement wires when the
+tree is built, and again on global routes, because the branch's 120 um
+run from the trunk down to the strip is priced too slow on placement
+wires. The sequencer must therefore be clocked with a matching
 latency at every corner, because an insertion delay of several hundred
 picoseconds would otherwise come out of the 248 ps. The integration notes
 state this requirement.
@@ -658,6 +698,41 @@ station's delay may miss the slices' mean by up to 12 ps more, which makes
   the top needs only the wire, about 102 + 25 + 35 = 162 ps.
 
 Every slice must close inside these budgets in all eight placements.
+
+Scan enable
+~~~~~~~~~~~
+
+In shift mode ``scan_en`` gets 40% of the 4 ns period outside the block,
+so 4000 - 1600 - 60 = 2340 ps are left for the top's tree, the slice's
+tree and the clock gate's setup. The input delay counts from the mean
+register arrival of the top (about 620 ps at SS), while a slice's gates
+are clocked from its tap (about 300 ps), which takes another 320 ps. The
+rest is split between the two levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget at SS
+     - Measured by
+   * - Top, from the pin to each slice's ``scan_en`` pin and to the top's
+       scan flops and clock gates
+     - 900 ps
+     - the top's shift-mode setup
+   * - Slice, setup of ``scan_en`` in the slice's slow view, which holds the
+       slice's tree and the gates' setup
+     - 900 ps
+     - the slice budget check
+   * - Margin
+     - 220 ps
+     -
+
+Both trees are built by script after global placement. The top's has a
+repeater every 75 um along the spine, each driving only the next repeater
+and a tap buffer, and the taps drive one branch buffer per slice pin and
+one per group of 24 nearby loads. The slice's tree halves its loads
+across their longer side down to leaves of 16 scan flops or clock gates,
+with a repeater every 60 um of wire.
 
 Other limits
 ~~~~~~~~~~~~

@@ -339,3 +339,157 @@ Each run's record, where it has one, is named in the last column.
      - n/a
      - 17,874
      - top_route.rst
+   * - slice-route-24
+     - 690a9ad
+     - acl_slice
+     - detailed route, scan_en tree, two more M6 pairs
+     - +15.2
+     - 0
+     - +5.9
+     - n/a
+     - 0
+     - 39,580
+     - closure.rst
+   * - slice-signoff-2
+     - 690a9ad
+     - acl_slice
+     - whole sign-off
+     - +17.2 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - n/a
+     - pass
+     - 39,580
+     - closure.rst; drop 1.46% (open)
+   * - slice-route-25
+     - 5810d34
+     - acl_slice
+     - detailed route, M5 straps at 2.7 um, leaves on a strap
+     - +4.7
+     - 0
+     - +10.9
+     - 11 edges at global route
+     - 0
+     - 39,828
+     - closure.rst
+   * - slice-signoff-3
+     - 5810d34
+     - acl_slice
+     - whole sign-off
+     - +4.5 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - n/a
+     - pass
+     - 39,828
+     - closure.rst; drop 0.40% and 0.47%
+   * - top-route-8
+     - not kept
+     - goldfield_acl
+     - detailed route, forks split, scan_en trunk rebuilt
+     - +0.5
+     - 0
+     - +0.2
+     - about 2,000 at global route
+     - 0
+     - 18,661
+     - closure.rst
+   * - top-check-9
+     - not kept
+     - goldfield_acl
+     - sign-off groups slack, clocks, electrical
+     - -13.0 (sign-off)
+     - -1,337
+     - pass
+     - n/a
+     - n/a
+     - 18,344
+     - closure.rst
+   * - top-route-10
+     - not kept
+     - goldfield_acl
+     - port registers aimed 40 ps late
+     - -58.7 (sign-off)
+     - n/a
+     - pass
+     - n/a
+     - 0
+     - n/a
+     - closure.rst; undone
+   * - top-check-11
+     - not kept
+     - goldfield_acl
+     - strip branch for the port registers
+     - -37.1 (sign-off)
+     - -5,045
+     - -29.0 (sign-off)
+     - n/a
+     - 0
+     - n/a
+     - closure.rst
+   * - top-check-12
+     - not kept
+     - goldfield_acl
+     - as 11, with the new grid
+     - +9.7 (sign-off)
+     - 0
+     - -26.1 (sign-off)
+     - n/a
+     - 0
+     - 18,577
+     - closure.rst
+   * - top-check-13
+     - d465ca6
+     - goldfield_acl
+     - as 12, RVT delay cells on the strip branch
+     - +2.3 (sign-off)
+     - 0
+     - -15.0 FF, -28.8 SS (sign-off)
+     - 1,500 edges at global route
+     - 0
+     - 18,882
+     - closure.rst
+   * - slice-signoff-4
+     - 01705db
+     - acl_slice
+     - whole sign-off with --record: SIGNOFF PASS
+     - +4.5 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - n/a
+     - pass (140 of 700 windows)
+     - 39,828
+     - closure.rst; runs/signoff.csv
+   * - flat-4
+     - e433aba
+     - both
+     - flat timing, clock report and H-tree report of top-route-13 on sign-off's parasitics
+     - +15.9 at the sequencer inputs (flat)
+     - n/a
+     - -28.8 SS, -15.0 FF (flat)
+     - n/a
+     - n/a
+     - n/a
+     - closure.rst, flat_4_*.txt, htree_report_13.rst
+   * - top-signoff-2
+     - 01705db
+     - goldfield_acl
+     - whole sign-off of top-route-13 with --record
+     - +2.3 (sign-off)
+     - 0
+     - -15.0 FF, -28.8 SS (sign-off)
+     - n/a
+     - no rule beyond the stock ones (1,288 windows)
+     - 18,882
+     - closure.rst; runs/signoff.csv
+   * - top-check-14
+     - 01705db
+     - goldfield_acl
+     - levels, slack and clocks again, with the pending list brought to top-signoff-2
+     - +2.3 (sign-off)
+     - 0
+     - -15.0 FF, -28.8 SS (open)
+     - n/a
+     - n/a
+     - 18,882
+     - README; levels passes, slack and clocks open

@@ -1,0 +1,216 @@
+Closure of both levels, class by class
+======================================
+
+Runs slice-route-24 to slice-signoff-4 and top-route-7 to top-route-13,
+with the sign-off groups run on each top (top-check-N) and the top's
+whole sign-off run (top-signoff-2). Each section gives the failing lines,
+the cause, the fix and the figures before and after. Slack is sign-off's
+at SS with 5% OCV, hold at FF, unless a line says otherwise.
+
+Slice static drop
+-----------------
+
+slice-signoff-1 failed its 1% share: 1.46% on VDD and 1.41% on VSS, with
+295 pins below 1% in two places. Most stood in the upper channels around
+the flop tree's root (x 140 to 150 um, y 225 to 233 um), 10 um from the
+nearest M6 pair. There a single M5 strap carried the whole channel's
+current. Two more M6 pairs, one midway between the top two pairs and one
+at the top edge, cleared that cluster (23 pins left, slice-signoff-2),
+but the worst pin did not move:
+
+.. code-block:: text
+
+   fail drop/VDD: 1.4563 % (at most 1), 10.2 mV at sram_clock_lower_0_buffer (18.414, 2.97)
+
+That leaf sits at the end row of a lower channel, 0.3 um from its M5
+strap, so distance was not the cause. Each M5 strap feeds the rails
+through a stack of single-cut vias (V2 to V4, 46 ohm), and the SRAM clock
+leaf drew its current through one stack. The M5 straps now stand 2.7 um
+apart, and the leaves are placed on a strap that has rows under it.
+
+.. code-block:: text
+
+   run               VDD drop   VSS drop   pins under 1%
+   slice-signoff-1   1.46%      1.41%      295
+   slice-signoff-2   1.46%      1.40%      23 (extra M6 pairs)
+   slice-signoff-3   0.40%      0.47%      0  (M5 at 2.7 um, leaves on a strap)
+
+Routing held: global routing ended 11 edges over with the denser M5, and
+slice-route-25 routed with no violation.
+
+Scan enable in shift mode
+-------------------------
+
+top-check-5 missed shift setup by 549 ps from ``scan_en`` to the east
+slices' clock gates: 1.17 ns through the top's trunk and 1.32 ns of setup
+in the slice's view. Neither level timed ``scan_en`` (functional mode holds
+it at 0), so the repairs had left long chains. At the top, each trunk
+buffer also drove its branches, and repair buffers cut the 150 um
+segments; one took 378 ps.
+
+Both levels now build the tree by script after global placement. The
+slice halves its 11,307 loads across their longer side down to leaves of
+16, with a repeater every 60 um (1,371 buffers in place of 908). The top
+has a repeater every 75 um that drives only the next repeater and a tap,
+and the taps drive the branches. The budget split is in the
+specification (section Budgets, Scan enable).
+
+.. code-block:: text
+
+   figure                                   before          after
+   slice view, scan_en setup at SS          1,346.7 ps      459.9 ps (slice-route-25)
+   top, shift setup at SS                   -549 ps         +934.6 ps (top-check-12)
+
+Slice clock and the SRAM lead
+-----------------------------
+
+The slice's tap-to-flop insertion came to 306.4 ps (slice-route-24) and
+309.1 ps (slice-route-25) at SS, inside 320. The SRAM lead at FF fell to
+36.3 ps. A third delay cell at the flop tree's root would have met 50 ps
+at about 340 ps of insertion (slice-route-23, variant records in
+slice_clock.rst), so the lead was derived instead from sign-off's hold at
+the SRAM inputs: the worst holds by 17.5 ps at FF with OCV. The
+specification now asks for 30 ps.
+
+The H-tree's wire width
+-----------------------
+
+Every H-tree net, and every net of the slice's SRAM branch, was routed at
+the least width although its rule asked for three or two times. The
+router says so:
+
+.. code-block:: text
+
+   [WARNING DRT-9973] Wires of wide rules on M2 M3 M4 M5 M6 M7 keep the least width and are
+   written as taper, without the rule's spacing, since the cuts under them have to be as wide
+   as the metal, or the layer's table of widths lacks theirs.
+
+This explains why three times the width gained nothing in top-route-2.
+On least-width M6 and M7, a BUFx16f stage over 143 um costs 55 to 70 ps,
+so 725 um of tree cost about 300 ps whatever the segment length.
+
+Forks, taps and insertion
+-------------------------
+
+Each fork of the tree was a single node that drove 290 um of wire. Every
+fork is now a pair of buffers side by side, one for each way. The taps
+came to 288 ps in top-route-8, but 306 to 314 ps in the runs after it on
+the router's extraction, and sign-off's extraction puts them about 32 ps
+later still (the two extractions agree on total R and C, but sign-off's
+makes the tree's wire delays 30 to 40% longer; the two timers agree on
+the same parasitics). The taps stay within 10 ps of each other. The
+300 ps tap budget is missed; see the pending list.
+
+Port registers and the mean register
+------------------------------------
+
+The port budgets count from the mean clock arrival of every register of
+the top, so the port registers must stand at that mean. In top-check-5
+the 207 sequencer port registers hung off the trunk above the strip on
+delay cells and stood 54 ps early at SS.
+
+.. code-block:: text
+
+   run          structure                                   port_skew SS / TT / FF     setup SS   hold FF
+   top-check-5  trunk branch, balanced on placement wires   54 / 47 / 45 (strip)        -5.5       -6.8
+   top-check-9  same, corrected on global routes            47 / 47 / 49 (strip)        -13.0      pass
+   top-check-10 as 9, aimed 40 ps later                     (not run)                   -58.7      pass
+   top-check-11 strip branch from the spine centre          pass / 38 / 42 (scan pipes) -37.1      -29.0
+   top-check-12 as 11, with the new grid                    53 / 54 / 55 (scan pipes)   +9.7       -26.1
+
+Two effects were found. First, the router's extraction prices the tree's
+long wires lower than sign-off's, so a branch that is mostly delay cells
+comes out early against one that is mostly tree wire, by 40 ps at SS in
+top-route-9. The strip's registers now hang off a branch that leaves the
+spine centre with the same two segments and buffers as the column
+branches (top-route-11), and that removed their miss. Second, the input
+ports' window is narrow: with the reference register and the port
+registers both derated by 5% over about 620 ps of clock at SS and 430 ps
+at FF, and no common path credited, an input has about 146 ps at SS and
+needs about 59 ps of path at FF. Every picosecond that the port registers
+stand later than the mean at FF than at SS comes out of that window.
+top-route-13 clocks the strip's branch through RVT delay cells, which
+slow more from FF to SS than the SLVT cells of the other branches.
+
+The scan pipeline flops at the scan ports are port registers too (70 of
+the 277). Their branches are corrected on global routes like the strip's,
+but sign-off's extraction put them 42 to 53 ps late at FF in
+top-check-11 and top-check-12, while global routes showed them within
+10 ps. Closing this needs the branch delays measured on sign-off's
+extraction after routing; that step is not built.
+
+Top static drop
+---------------
+
+The project's own grid check (``make ir-grid``) loads each slice over its
+own pin feeds. On the top of 20:11 it read VSS 11.1% at the trunk base on
+the south edge and VDD 2.9% at the spine centre. The south edge's ground
+rail had no via for 86 um under the sequencer pins, because the ground
+straps on M5 stop short of the pins; VSS straps on M3 now tie that rail
+to the rails above. The mesh's M8 and M9 straps carried 19 mV of the
+slices' current; each rail now has two straps in every 21.6 um.
+
+On the final routing the sign-off command's own drop check passes
+(top-signoff-2), and the project's check still fails:
+
+.. code-block:: text
+
+   check VDD.top   2.429% <=2% FAIL   htree_west_root_buffer (568.242, 260.820), 8 mV of it in M1 and M2 rail
+   check VDD.total 2.600% <=3% PASS
+   check VSS.top   2.821% <=2% FAIL   u_slice_0 pin (14.320, 14.850), M6 to M9 up to a bump 43 um away
+   check VSS.total 3.291% <=3% FAIL
+
+The sign-off command loads each slice at the centres of its pin shapes,
+three points on each of its twelve straps a rail, where the slice's own
+grid feeds its current through 39 to 51 vias along every strap, so its
+check reads lower than the project's.
+
+Flat timing and the slices in all eight placements
+--------------------------------------------------
+
+Flat timing now counts the sequencer port delays from the same reference
+register as the top's constraints, and reads sign-off's parasitics (run
+flat-4). It agrees with the top timed alone at every sequencer figure.
+The table of each slice instance against the slice port budgets is in
+runs/flat_4_slice_budgets.txt, and the sequencer figures in
+runs/flat_4_sequencer_ports.txt. Every slice meets its input budgets in
+functional mode. Each slice's ``scan_out[0]`` holds 2 to 17 ps short of
+its own budget's margin while its flat slack stays positive, and in
+shift mode the table holds ``scan_en`` to the generic 40% port budget,
+which the specification's scan enable budget replaces. Both stand in the
+pending list.
+
+The top's DRC
+-------------
+
+The stopped run top-signoff-1 had counted 119,987 markers in its first
+188 windows, and the pending row took them all for failures. Nearly all
+lie in rules that the kit's own blocks break too (via arrays under the
+grid's wide straps, the cells' abutment, wire spacing that the technology
+LEF does not give the router), which the sign-off command counts apart
+and does not judge. The whole run on the final routing (top-signoff-2)
+ran all 1,288 of its sampled windows:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 8014 s
+           fail pending/*: nothing fails under the pending row goldfield_acl:drc: remove the row
+           note: the deck ran on 1288 of the die's 6440 windows; --seed draws others
+           note: 831734 markers lie in 16 rules that stock blocks break too, and are not judged
+
+So no rule beyond the stock ones is broken, and the row is gone. Other
+draws of windows (``--seed``) were not run.
+
+Sign-off of the final routing
+-----------------------------
+
+.. code-block:: text
+
+   slice-signoff-4  SIGNOFF PASS acl_slice: 28 passed
+   top-signoff-2    SIGNOFF FAIL goldfield_acl: 25 passed; failed: drc, slack, clocks; open: levels
+   top-check-14     levels passes; slack and clocks open under their pending rows
+
+top-signoff-2's levels check found no slice run of the same GDS because
+slice-signoff-4 was still running when it started; top-check-14 passes it.
+What keeps the top from signing off is the hold at the sequencer inputs,
+the port skew at SS and FF, and the slew of one group of registers at TT.
