@@ -48,6 +48,7 @@ $(TOP_BOX): rtl/acl_slice.sv
 TOP_ORFS = $(call ORFS,goldfield_acl) NUM_CORES=$(TOP_THREADS) PNR_EFFORT=high SLICE_LEF=$(SLICE_LEF) \
   SLICE_LIB_SLOW=$(SLICE_LIB_SLOW) SLICE_LIB_FAST=$(SLICE_LIB_FAST)
 TOP_RESULTS = $(call RESULTS,goldfield_acl)
+TOP_LOGS = $(BUILD_DIR)/goldfield_acl/logs/asap7/goldfield_acl/base
 
 goldfield_acl-synth:
 	@mkdir -p $(TOP_SYNTH)
@@ -82,7 +83,9 @@ goldfield_acl-place: goldfield_acl-floorplan
 # Clock tree, routing and the final layout with the slices merged in
 TOP_STAGE_REPORT = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=$(2)_summary \
   STAGE=$(1) STAGE_ODB=$(2).odb STAGE_SDC=$(2).sdc
-TOP_STAGE_INPUTS := $(wildcard flow/goldfield_acl/*) $(wildcard flow/common/*)
+# The ECO's scripts run only in the final stage
+TOP_ECO_SCRIPTS := $(wildcard flow/goldfield_acl/eco_*)
+TOP_STAGE_INPUTS := $(filter-out $(TOP_ECO_SCRIPTS),$(wildcard flow/goldfield_acl/*)) $(wildcard flow/common/*)
 SLICE_REPORT := $(call REPORTS,acl_slice)/route_summary.txt
 SLICE_GDS := $(call RESULTS,acl_slice)/6_final.gds
 
@@ -108,12 +111,85 @@ goldfield_acl-route: goldfield_acl-grt
 goldfield_acl-final: goldfield_acl-route
 	@$(STAGE_RUN) goldfield_acl-final $(TOP_DIR)/final.stamp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def \
 	  $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
-	  -- $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(SLICE_GDS) $(TOP_STAGE_INPUTS) -- \
-	  bash -o pipefail -c '$(TOP_ORFS) SLICE_GDS=$(SLICE_GDS) do-finish && $(TOP_ORFS) SLICE_GDS=$(SLICE_GDS) do-gds'
+	  -- $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(SLICE_GDS) $(TOP_STAGE_INPUTS) $(TOP_ECO_INPUTS) -- \
+	  bash -o pipefail -c '$(TOP_ORFS) SLICE_GDS=$(SLICE_GDS) do-6_1_fill do-6_1_fill.sdc && \
+	    $(MAKE) --no-print-directory goldfield_acl-eco && \
+	    $(TOP_ORFS) SLICE_GDS=$(SLICE_GDS) do-6_final.sdc do-6_report && $(TOP_ORFS) SLICE_GDS=$(SLICE_GDS) do-gds'
+
+# Flavor-swap ECO on sign-off's parasitics, inside the final stage
+# The sign-off command extracts and times the routed top (slack and clocks only, so no sign-off), laypnr swaps
+# the flavors of the port registers' clock chains and of the input paths' cells on those parasitics, and the
+# database is written back before the final report and GDS. See flow/goldfield_acl/eco_clock.tcl.
+# Each round extracts the layout that the round before left, so the second corrects what the first's linear model
+# missed (the first left hold 5 ps short at FF at the sequencer inputs, run top-check-16).
+TOP_ECO_ROUNDS ?= 3
+TOP_ECO_ROUND ?= 1
+TOP_ECO_DIR = $(TOP_DIR)/eco/round_$(TOP_ECO_ROUND)
+TOP_ECO_CHECK = $(BUILD_DIR)/signoff/goldfield_acl.eco_$(TOP_ECO_ROUND)
+TOP_ECO_SIGNOFF_THREADS ?= 8
+# Slack kept at the input paths' registers: the sessions time each mode and corner as sign-off does, on its
+# parasitics, so only the pin capacitance of a swapped cell is left unmodelled
+TOP_ECO_SETUP_MARGIN ?= 1
+TOP_ECO_HOLD_MARGIN ?= 1
+# SLVT share that round 1 brings the top down to, taking cells with at least this much setup slack at SS to LVT
+# while the worst setup slack stays at least the last figure (or what it was, if less)
+TOP_ECO_RECOVER_PCT ?= 25
+TOP_ECO_RECOVER_SLACK ?= 150
+TOP_ECO_RECOVER_WNS ?= 20
+# Port registers within this many ps of the mean, against the 35.45 of the specification's 5%
+TOP_ECO_SKEW_AIM ?= 30
+TOP_ECO_SDC_func := constraints/goldfield_acl_func.sdc
+TOP_ECO_SDC_shift := constraints/goldfield_acl_shift.sdc
+TOP_ECO_INPUTS = $(TOP_ECO_SCRIPTS) $(SLICE_VIEWS)/acl_slice_slow.lib $(SLICE_VIEWS)/acl_slice_typical.lib $(SLICE_VIEWS)/acl_slice_fast.lib \
+  $(TOP_SIGNOFF) signoff/goldfield_acl.limits.toml $(TOP_ECO_SDC_func) $(TOP_ECO_SDC_shift)
+TOP_ECO_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/goldfield_acl/$(1).tcl RUN_LOG_NAME_STEM=6_eco_$(TOP_ECO_ROUND)_$(2) \
+  ECO_ODB=$(abspath $(TOP_RESULTS))/6_1_fill.odb ECO_OUT=$(abspath $(TOP_ECO_DIR)) \
+  ECO_SPEF_DIR=$(abspath $(TOP_ECO_CHECK))/parasitics ECO_SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(3) > /dev/null
+TOP_ECO_SPEFS = $(addprefix $(TOP_ECO_CHECK)/parasitics/,SS.spef TT.spef FF.spef)
+TOP_ECO_TABLES = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(TOP_ECO_DIR)/ports_$(mode)_$(corner).txt))
+
+goldfield_acl-eco:
+	@rm -rf $(TOP_DIR)/eco
+	@for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
+	  echo "eco: round $$round"; $(MAKE) --no-print-directory goldfield_acl-eco-round TOP_ECO_ROUND=$$round || exit 1; done
+
+goldfield_acl-eco-round:
+	@rm -rf $(TOP_ECO_DIR) && mkdir -p $(TOP_ECO_DIR)
+	@$(call TOP_ECO_RUN,eco_def,def,ECO_DEF=$(abspath $(TOP_ECO_DIR))/pre_eco.def)
+	@sed -e 's#^def = .*#def = "$(TOP_ECO_DIR)/pre_eco.def"#' -e 's#^gds = "build/goldfield_acl/.*#gds = "$(TOP_ECO_DIR)/none.gds"#' \
+	  $(TOP_SIGNOFF) > $(TOP_ECO_DIR)/pre_eco.toml
+	@grep -q '^def = "$(TOP_ECO_DIR)/pre_eco.def"' $(TOP_ECO_DIR)/pre_eco.toml || { echo "eco: no def line in $(TOP_SIGNOFF)" >&2; exit 1; }
+	@echo "eco: sign-off extraction and timing of the routed top"
+	@signoff run $(TOP_ECO_DIR)/pre_eco.toml -j $(TOP_ECO_SIGNOFF_THREADS) --only slack,clocks --out $(TOP_ECO_CHECK) \
+	  > $(TOP_ECO_DIR)/signoff.log 2>&1 || true
+	@grep -E '^(FAIL|OPEN|PASS) ' $(TOP_ECO_DIR)/signoff.log || true
+	@for spef in $(TOP_ECO_SPEFS); do test -s $$spef || { echo "eco: sign-off wrote no $$spef" >&2; exit 1; }; done
+	@$(call TOP_ECO_RUN,eco_clock,clock,ECO_CORNERS="SS:slow TT:typical FF:fast" ECO_SDC=$(abspath $(TOP_ECO_SDC_func)))
+	@pids=""; for mode in func shift; do for corner in SS:slow TT:typical FF:fast; do \
+	  ( $(call TOP_ECO_RUN,eco_ports,ports_$${mode}_$${corner%%:*},ECO_CORNERS=$$corner ECO_MODE=$$mode \
+	    ECO_SDC=$(CURDIR)/constraints/goldfield_acl_$$mode.sdc NUM_CORES=2) ) & \
+	  pids="$$pids $$!"; done; done; \
+	  failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	  for table in $(TOP_ECO_TABLES); do test -s $$table || { echo "eco: no table $$table" >&2; failed=1; }; done; \
+	  exit $$failed
+	@OMP_NUM_THREADS=$(TOP_THREADS) OPENBLAS_NUM_THREADS=$(TOP_THREADS) python3 flow/goldfield_acl/eco_plan.py \
+	  --registers $(TOP_ECO_DIR)/registers.txt --chains $(TOP_ECO_DIR)/chains.txt --skew-aim $(TOP_ECO_SKEW_AIM) \
+	  --setup-margin $(TOP_ECO_SETUP_MARGIN) --hold-margin $(TOP_ECO_HOLD_MARGIN) --swaps $(TOP_ECO_DIR)/clock.swaps \
+	  --remove $(TOP_ECO_DIR)/clock.remove --port-swaps $(TOP_ECO_DIR)/ports.swaps $(TOP_ECO_TABLES) \
+	  > $(TOP_ECO_DIR)/plan.txt; status=$$?; cat $(TOP_ECO_DIR)/plan.txt; exit $$status
+	@$(call TOP_ECO_RUN,eco_apply,apply,ECO_CORNERS=SS:slow ECO_SDC=$(abspath $(TOP_ECO_SDC_func)) \
+	  ECO_SWAPS="$(abspath $(TOP_ECO_DIR))/clock.swaps $(abspath $(TOP_ECO_DIR))/ports.swaps" \
+	  ECO_REMOVE=$(abspath $(TOP_ECO_DIR))/clock.remove ECO_WRITE=$(abspath $(TOP_RESULTS))/6_1_fill.odb)
+	@grep '^eco apply' $(TOP_LOGS)/6_eco_$(TOP_ECO_ROUND)_apply.log
+	@if [ $(TOP_ECO_ROUND) = 1 ]; then \
+	  $(call TOP_ECO_RUN,eco_recover,recover,ECO_CORNERS=SS:slow ECO_SDC=$(abspath $(TOP_ECO_SDC_func)) \
+	    ECO_RECOVER_PCT=$(TOP_ECO_RECOVER_PCT) ECO_RECOVER_SLACK=$(TOP_ECO_RECOVER_SLACK) \
+	    ECO_RECOVER_WNS=$(TOP_ECO_RECOVER_WNS) ECO_WRITE=$(abspath $(TOP_RESULTS))/6_1_fill.odb) && \
+	  grep '^eco recover' $(TOP_LOGS)/6_eco_1_recover.log; fi
 
 # Constraints and taps before routing
 goldfield_acl-early: goldfield_acl-place
 	signoff run $(TOP_SIGNOFF) -j $(TOP_THREADS) --early $(TOP_DEF) --out $(BUILD_DIR)/signoff/goldfield_acl.early
 
 .PHONY: goldfield_acl-synth goldfield_acl-floorplan goldfield_acl-place goldfield_acl-cts goldfield_acl-grt \
-  goldfield_acl-route goldfield_acl-final goldfield_acl-early
+  goldfield_acl-route goldfield_acl-final goldfield_acl-eco goldfield_acl-eco-round goldfield_acl-early
