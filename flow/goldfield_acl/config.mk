@@ -90,11 +90,16 @@ export HTREE_STRIP_INPUTS = seq_hdr_* seq_bubble_grant
 export HTREE_STRIP_OUTPUTS = seq_res_* seq_bubble_req
 export HTREE_STRIP_HEIGHT = 14
 export HTREE_PORT_NODE = strip
-# The port registers' delay cells are RVT. Their inputs must meet setup at SS and hold at FF with the 5% derate
-# on both clock paths, and on SLVT cells the port registers stood 30 ps later than the mean register at FF while
-# on the mean at SS, which left no input delay that met both (run top-route-11). RVT cells slow more from FF to
-# SS, so the same lead at SS comes earlier at FF.
-export HTREE_PORT_DELAY_CELL = BUFx4_ASAP7_75t_R
+# Every branch that clocks a port register (the strip, and the branches of the scan pipeline flops) is delayed by
+# LVT cells. On RVT cells the strip stood 36 ps late of the mean at SS and 9 ps early at FF on sign-off's
+# extraction, and the scan pipeline flops on SLVT cells 38 ps late at FF (run top-check-13); on LVT cells a branch
+# can be moved both ways after routing by a swap of flavor, which needs no new wire (eco_clock.tcl).
+export HTREE_PORT_DELAY_CELL = BUFx4_ASAP7_75t_L
+export HTREE_PORT_DELAY_STEP_SLOW = 40
+export HTREE_PORT_DELAY_STEP_FAST = 24
+# A group of registers behind a gate with more loads than this gets a clock buffer as the last cell of its chain
+export HTREE_SKEW_DRIVER_LOADS = 24
+export HTREE_SKEW_DRIVER_CELL = BUFx8_ASAP7_75t_SL
 export HTREE_CTS_ARGS = -max_skew 20 -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -141,3 +146,9 @@ export STAGE_REPORT_TCL = $(TOP_FLOW_DIR)/htree_report.tcl
 export PORT_BALANCE_INPUTS = seq_hdr_* seq_bubble_grant scan_in*
 export PORT_BALANCE_OUTPUTS = seq_res_* seq_bubble_req scan_out*
 export PORT_BALANCE_MAX_DELAYS = 6
+
+# ECO on sign-off's parasitics (eco_clock.tcl, eco_ports.tcl, eco_plan.py, eco_apply.tcl)
+# At most ECO_PORT_CELLS cells of each core-clock input are given a choice of flavor.
+export ECO_PORT_INPUTS = seq_hdr_* seq_bubble_grant scan_in*
+export ECO_PORT_CELLS = 4
+export ECO_KIT_LIBS = $(PLATFORM_DIR)/lib/NLDM

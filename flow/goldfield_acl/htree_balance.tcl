@@ -95,11 +95,36 @@ proc latest_group {groups corner} {
 # branches' registers at each corner, because the port budgets count from
 # the mean of every register of the top.
 set delays 0
-set step_slow $::env(HTREE_DELAY_STEP_SLOW)
-set step_fast $::env(HTREE_DELAY_STEP_FAST)
 set all_groups {}
 set group_target {}
 set port_branch htree_branch_$::env(HTREE_PORT_NODE)_buffer
+
+# Port registers: the registers at the ends of the core clock's port paths
+# Every branch that clocks one gets the port delay cell, whose flavor leaves room to move the branch both ways by a
+# swap of flavor after routing, where sign-off's extraction first shows where the port registers stand.
+set ::port_cells {}
+foreach pin [get_fanout -from [get_ports $::env(PORT_BALANCE_INPUTS)] -endpoints_only -flat] {
+  dict set ::port_cells [get_full_name [get_cells -of_objects $pin]] 1
+}
+foreach pin [get_fanin -to [get_ports $::env(PORT_BALANCE_OUTPUTS)] -startpoints_only -flat] {
+  if {[get_cells -quiet -of_objects $pin] ne ""} {
+    dict set ::port_cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+proc holds_port_register {groups} {
+  dict for {net pins} $groups {
+    foreach pin $pins {
+      if {[dict exists $::port_cells [get_full_name [get_cells -of_objects $pin]]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Steps of each delay cell at the two corners, first as set, then as measured on the last cell placed
+set steps [dict create $::env(HTREE_DELAY_CELL) [list $::env(HTREE_DELAY_STEP_SLOW) $::env(HTREE_DELAY_STEP_FAST)] \
+  $::env(HTREE_PORT_DELAY_CELL) [list $::env(HTREE_PORT_DELAY_STEP_SLOW) $::env(HTREE_PORT_DELAY_STEP_FAST)]]
 set buffers {}
 set last {}
 foreach buffer [get_cells htree_branch_*_buffer] {
@@ -110,6 +135,7 @@ foreach buffer [get_cells htree_branch_*_buffer] {
   }
 }
 set buffers [concat $buffers $last]
+set port_groups {}
 foreach buffer $buffers {
   set name [get_full_name $buffer]
   set net [get_full_name [get_nets -of_objects [get_pins $name/Y]]]
@@ -124,12 +150,12 @@ foreach buffer $buffers {
   dict for {group pins} $groups {
     dict set group_target $group $aim
   }
-  if {$name eq $port_branch} {
-    set regular_steps [list $step_slow $step_fast]
-    set step_slow $::env(HTREE_DELAY_STEP_SLOW)
-    set step_fast $::env(HTREE_DELAY_STEP_FAST)
-    set port_groups [dict keys $groups]
+  set delay_cell $::env(HTREE_DELAY_CELL)
+  if {$name eq $port_branch || [holds_port_register $groups]} {
+    set delay_cell $::env(HTREE_PORT_DELAY_CELL)
+    set port_groups [concat $port_groups [dict keys $groups]]
   }
+  lassign [dict get $steps $delay_cell] step_slow step_fast
   set early_slow [expr {[dict get $aim $slow] - [latest_group $groups $slow]}]
   set early_fast [expr {[dict get $aim $fast] - [latest_group $groups $fast]}]
   set count 0
@@ -137,7 +163,6 @@ foreach buffer $buffers {
          max(abs($early_slow - $step_slow), abs($early_fast - $step_fast)) < max(abs($early_slow), abs($early_fast))} {
     set node_net [get_nets -of_objects [get_pins $name/A]]
     unset_dont_touch $node_net
-    set delay_cell [expr {$name eq $port_branch ? $::env(HTREE_PORT_DELAY_CELL) : $::env(HTREE_DELAY_CELL)}]
     insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name/A] \
       -buffer_name ${name}_delay_$count -net_name ${name}_delay_$count
     set_dont_touch $node_net
@@ -146,14 +171,15 @@ foreach buffer $buffers {
     set fast_now [expr {[dict get $aim $fast] - [latest_group $groups $fast]}]
     set step_slow [expr {max(1.0, $early_slow - $slow_now)}]
     set step_fast [expr {max(1.0, $early_fast - $fast_now)}]
+    dict set steps $delay_cell [list $step_slow $step_fast]
     set early_slow $slow_now
     set early_fast $fast_now
     incr count
   }
   incr delays $count
   set all_groups [dict merge $all_groups $groups]
-  puts [format "htree balance: %s, %d groups of registers, %d delay cells, latest group %.1f ps early at %s and %.1f ps at %s" \
-    $name [dict size $groups] $count $early_slow $slow $early_fast $fast]
+  puts [format "htree balance: %s, %d groups of registers, %d delay cells (%s), latest group %.1f ps early at %s and %.1f ps at %s" \
+    $name [dict size $groups] $count $delay_cell $early_slow $slow $early_fast $fast]
 }
 
 # Delay each earlier group of registers
@@ -162,20 +188,18 @@ foreach buffer $buffers {
 # on the branch's own tree came out up to 140 ps ahead of those behind a gate
 # (run top-route-2). Each group that is early gets a chain of delay cells in
 # front of its clock pins, counted from the cell delays measured above.
+# The cell next to the registers drives them all: a group of more loads than
+# HTREE_SKEW_DRIVER_LOADS gets a clock buffer there, since a delay cell that
+# drove 53 registers left their clock pins at 61.9 ps of slew at TT against 60
+# (run top-signoff-2).
 set skew_cells 0
-set port_steps [list $step_slow $step_fast]
-if {![info exists port_groups]} {
-  set port_groups {}
-  set regular_steps $port_steps
-}
 dict for {net pins} $all_groups {
   set aim [dict get $group_target $net]
   set delay_cell $::env(HTREE_DELAY_CELL)
-  lassign $regular_steps step_slow step_fast
   if {$net in $port_groups} {
     set delay_cell $::env(HTREE_PORT_DELAY_CELL)
-    lassign $port_steps step_slow step_fast
   }
+  lassign [dict get $steps $delay_cell] step_slow step_fast
   set early_slow [expr {[dict get $aim $slow] - [mean_arrival $pins $slow]}]
   set early_fast [expr {[dict get $aim $fast] - [mean_arrival $pins $fast]}]
   set count 0
@@ -190,7 +214,11 @@ dict for {net pins} $all_groups {
   set loads $pins
   for {set index 0} {$index < $count} {incr index} {
     set label htree_skew_${skew_cells}
-    insert_buffer -buffer_cell $delay_cell -load_pins $loads -buffer_name $label -net_name ${label}_net
+    set cell $delay_cell
+    if {$index == 0 && [llength $pins] > $::env(HTREE_SKEW_DRIVER_LOADS)} {
+      set cell $::env(HTREE_SKEW_DRIVER_CELL)
+    }
+    insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name $label -net_name ${label}_net
     # Chain the next cell ahead of this one, found as the driver of the loads,
     # because insert_buffer appends a number to the name that it is given
     set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]

@@ -111,7 +111,7 @@ proc add_delay {branch count} {
   unset_dont_touch $node_net
   unset_dont_touch [get_cells $branch]
   set name ${branch}_port_delay_$count
-  set delay_cell [expr {$branch eq "htree_branch_$::env(HTREE_PORT_NODE)_buffer" ? $::env(HTREE_PORT_DELAY_CELL) : $::env(HTREE_DELAY_CELL)}]
+  set delay_cell $::env(HTREE_PORT_DELAY_CELL)
   insert_buffer -buffer_cell $delay_cell -load_pins $input -buffer_name $name -net_name $name
   set_dont_touch [get_cells $branch]
   set_dont_touch $node_net
