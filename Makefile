@@ -51,8 +51,10 @@ targets: $(addsuffix -targets,$(TARGET_LEVELS))
 
 # Sign-off of every level, one run at a time, then the checks of the routed levels that the sign-off command
 # does not make: budgets, scan shift, floorplan, flat timing and the clock tree across both levels
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff: $(addsuffix -final,$(LEVELS))
-	@$(foreach level,$(SIGNOFF_LEVELS),signoff run $(SIGNOFF_DIR)/$(level).toml --out build/signoff/$(level) &&) true
+	@$(foreach level,$(SIGNOFF_LEVELS),signoff run $(SIGNOFF_DIR)/$(level).toml $(SIGNOFF_ARGS) --out build/signoff/$(level) &&) true
 	$(MAKE) -k own-checks
 
 # The timing checks read sign-off's parasitics, which price the clock tree's wire higher than the router's
