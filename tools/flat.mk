@@ -4,6 +4,10 @@
 FLAT_DIR     := $(BUILD_DIR)/flat
 FLAT_THREADS ?= 4
 FLAT_RUN      = $(PNR_EXE) -no_init -no_splash -threads $(FLAT_THREADS) -exit
+# The timing sessions run in sta: laypnr counts an output delay given from a reference pin from another clock
+# arrival than sta and the sign-off command do (seq_res_rule[7] at SS: -37.3 ps in laypnr, +35.9 ps in sta, on the
+# same netlist, parasitics and constraints; see runs/closure.rst)
+FLAT_STA      = sta -no_init -no_splash -threads $(FLAT_THREADS) -exit
 FLAT_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 # Netlists and parasitics of both levels
@@ -68,7 +72,7 @@ FLAT_SESSION = rm -rf $(4) && mkdir -p $(4) && \
   SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF_$(2)) \
   TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) \
   FLAT_SIGNOFF_MODE=$(FLAT_SIGNOFF_MODE_$(1)) $(6) \
-  $(FLAT_RUN) -log $(4)/session.log scripts/flat_timing.tcl 2>&1 \
+  $(FLAT_RUN) scripts/flat_timing.tcl 2>&1 | tee $(4)/session.log \
   | grep --line-buffered -E '^(flat|clock|htree):|^Error|ERROR'
 
 # Two sessions side by side; a failure of either is kept in the shell variable failed
@@ -102,6 +106,7 @@ FLAT_COMPARE = FLAT_TOP_REPORT=$(FLAT_DIR)/top_$(1)_$(2)/report.txt \
   FLAT_ALONE_SLACKS=$(FLAT_DIR)/alone_$(1)_$(2)/port_slacks.txt \
   $(if $(filter func,$(1)),FLAT_ALONE=$(FLAT_DIR)/alone_$(1)_$(2)/report.txt)
 
+flat-timing: FLAT_RUN = $(FLAT_STA)
 flat-timing: $(FLAT_NEEDED)
 	@failed=0; \
 	$(foreach mode,func shift,$(call FLAT_TWO,\
