@@ -153,7 +153,7 @@ foreach driver $missing {
     set inside [expr {$alone || (!$views && [lindex [split $driver /] 0] in $slices)}]
     if {!$inside && $object ne ""} {
         set loads [llength [get_fanout -from $object -pin_levels 1]]
-        set cell [expr {[get_property $object is_port] ? "" : [get_property [get_property $object instance] ref_name]}]
+        set cell [expr {[string first / $driver] < 0 ? "" : [get_property [get_cells -of_objects $object] ref_name]}]
         if {$loads <= 1 || [string match TIE* $cell]} {
             continue
         }
@@ -274,10 +274,16 @@ if {"timing" in $reports} {
     # Report the paths that cross each slice's boundary, and those inside it
     # Scan ports are reported apart from the functional ones. A functional port group without a timed path
     # fails, since every one of them carries registered data in both directions.
+    set registers [all_registers -cells]
     if {!$alone && !$views} {
         foreach slice $slices {
             set pins [get_pins -of_objects [get_cells $slice]]
-            set cells [get_cells $slice/* -filter "is_sequential == 1"]
+            set cells {}
+            foreach cell $registers {
+                if {[string match "$slice/*" [get_full_name $cell]]} {
+                    lappend cells $cell
+                }
+            }
             set groups [list \
                 func_in [list -through [get_pins $pins -filter "direction == input && name != $clock_pin && name !~ scan_*"]] \
                 func_out [list -through [get_pins $pins -filter "direction == output && name !~ scan_*"]] \
@@ -305,7 +311,7 @@ if {"timing" in $reports} {
             }
         }
     } elseif {$alone} {
-        set cells [get_cells * -filter "is_sequential == 1"]
+        set cells $registers
         foreach {check delay} {setup max hold min} {
             set path [worst_path -from $cells -to $cells -path_delay $delay]
             if {$path eq ""} {
@@ -390,7 +396,7 @@ if {"ports" in $reports} {
     set times {}
     foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
         [get_fanin -to $outputs -startpoints_only -only_cells]] {
-        if {[get_full_name $cell] eq "" || ![get_property $cell is_sequential]} {
+        if {[get_full_name $cell] eq ""} {
             continue
         }
         foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
@@ -485,6 +491,8 @@ if {"budgets" in $reports} {
     }
     close $file
     say "flat: slice ports against the slack of the slice alone in $slacks_file"
+    set own_budget [setting FLAT_OWN_BUDGET_PORTS scan_en]
+    set held [setting FLAT_HELD_PORTS scan_en]
 
     # Measure every port of every slice
     set table [open $out/budgets.txt w]
@@ -502,6 +510,10 @@ if {"budgets" in $reports} {
             }
             if {![dict exists $budgeted $port]} {
                 stop "no slack of the slice alone at $port"
+            }
+            # The functional mode holds scan_en at 0 by case analysis, so it is a constant at every slice pin
+            if {$mode eq "func" && $port in $held} {
+                continue
             }
             set net [get_nets -quiet $slice/$port]
             if {[llength $net] != 1} {
@@ -526,6 +538,12 @@ if {"budgets" in $reports} {
                     }
                 }
                 set alone_slack [dict get $budgeted $port $check]
+                # In shift mode scan_en has the specification's own split (section Scan enable) in place of the
+                # generic 40% budget: the slice's part is judged by the slice budget check, so here it must
+                # only close end to end, flat
+                if {$mode eq "shift" && $port in $own_budget} {
+                    set alone_slack 0.0
+                }
                 if {[llength $flat] && [timed $alone_slack]} {
                     set flat [tcl::mathfunc::min {*}$flat]
                     lappend margins $check [list [expr {$flat - $alone_slack}] $flat]
