@@ -95,4 +95,4 @@ if {[dict size $touched]} {
   }
 }
 write_db $::env(ECO_WRITE)
-puts "eco apply: [expr {[llength $eco_swaps_made] / 2}] swaps and [llength $removals] cells taken out, written to $::env(ECO_WRITE)"
+puts "eco apply: $eco_swaps_changed cells swapped and [llength $removals] taken out, written to $::env(ECO_WRITE)"

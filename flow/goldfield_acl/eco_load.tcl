@@ -57,7 +57,7 @@ proc eco_swap {name master} {
   }
   set old [$inst getMaster]
   if {[$old getName] eq $master} {
-    return
+    return 0
   }
   if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
     error "eco: $master does not fit the footprint of [$old getName] at $name"
@@ -67,6 +67,7 @@ proc eco_swap {name master} {
   $inst setDoNotTouch 0
   $inst swapMaster $new
   $inst setDoNotTouch $held
+  return 1
 }
 
 set eco_corners {}
@@ -106,8 +107,9 @@ set eco_swaps_made {}
 if {[eco_setting ECO_SWAPS none] ne "none"} {
   set eco_swaps_made [eco_read_swaps [eco_setting ECO_SWAPS]]
 }
+set eco_swaps_changed 0
 foreach {name master} $eco_swaps_made {
-  eco_swap $name $master
+  incr eco_swaps_changed [eco_swap $name $master]
 }
 if {[eco_setting ECO_TIMING 1] eq "1"} {
   foreach corner $eco_corners {
@@ -124,4 +126,4 @@ if {[eco_setting ECO_TIMING 1] eq "1"} {
   set ::clock_tree_built 1
   read_sdc [eco_setting ECO_SDC]
 }
-puts "eco: loaded [eco_setting ECO_ODB] at [join $eco_corners {, }] with [expr {[llength $eco_swaps_made] / 2}] swaps made"
+puts "eco: loaded [eco_setting ECO_ODB] at [join $eco_corners {, }], [expr {[llength $eco_swaps_made] / 2}] swaps read, $eco_swaps_changed of them changing a cell"
