@@ -1,9 +1,9 @@
 Closure of both levels, class by class
 ======================================
 
-Runs slice-route-24 to slice-signoff-4 and top-route-7 to top-route-13,
-with the sign-off groups run on each top (top-check-N) and the top's
-whole sign-off run (top-signoff-2). Each section gives the failing lines,
+Runs slice-route-24 to slice-signoff-4 and top-route-7 to top-route-14,
+with the sign-off groups run on each top (top-check-N), the top's whole
+sign-off run (top-signoff-2) and the ECO of the routed top (top-eco-1). Each section gives the failing lines,
 the cause, the fix and the figures before and after. Slack is sign-off's
 at SS with 5% OCV, hold at FF, unless a line says otherwise.
 
@@ -214,3 +214,109 @@ top-signoff-2's levels check found no slice run of the same GDS because
 slice-signoff-4 was still running when it started; top-check-14 passes it.
 What keeps the top from signing off is the hold at the sequencer inputs,
 the port skew at SS and FF, and the slew of one group of registers at TT.
+
+The ECO on sign-off's parasitics
+--------------------------------
+
+top-route-14 is top-route-13 rebuilt from committed files with two
+changes to the tree: every branch and group that clocks a port register
+is delayed by LVT cells, and a group of more than 24 registers behind a
+gate gets a BUFx8 clock buffer as the last cell of its chain. Its
+sign-off groups (top-check-15):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.032165 ns, seq_hdr_dst_prefix[13] to u_port_in.dst_prefix[13]$_DFF_P_/D; 186 endpoints
+   fail hold/func/FF: -0.010598 ns, seq_hdr_src_prefix[9] to u_port_in.src_prefix[9]$_DFF_P_/D; 195 endpoints
+   fail port_skew/func/SS/clk: 0.052152 ns (at most 0.03545), scan_out_pipe_5_0/CLK at 0.6783, mean 0.6262
+   (clock slew passes: the 53 executor registers now hang on a BUFx8)
+
+Cause. At a sequencer input, sign-off counts the input delay from a
+register at the mean clock arrival, with 5% derate on the whole clock path
+of that register and of the port register and no common path credited.
+With both at about 620 ps at SS, that takes about 128 ps from the window
+between setup and hold. Timing every sequencer input on sign-off's
+parasitics showed 5 to 12 ps left between setup at SS and hold at SS for
+one path (top-route-13), and once hold at FF is counted too, no clock
+position met both corners: the inputs need the strip later at SS (setup)
+and earlier at FF (hold) than the mean register. A chain of delay cells
+moves SS about 1.6 times as far as FF; a swap of flavor moves it 3 to 3.6
+times as far. Only taking a cell out moves FF far enough (about 15 ps at
+FF for 25 at SS), and swaps to RVT then give SS back.
+
+The router's and sign-off's extractions disagree on the long wires of
+the H-tree (section The H-tree's wire width), so the branches cannot be
+placed before routing to the picosecond. The ECO is therefore made on the
+routed layout, on the parasitics that the sign-off command itself
+extracts, inside the top's final stage (tools/top.mk):
+
+1. The sign-off command extracts and times the filled layout (slack and
+   clocks only, so no sign-off).
+2. eco_clock.tcl reads every register's arrival at SS, TT and FF and the
+   chain cells above it, and measures each chain cell's step when swapped
+   to each flavor or taken out.
+3. eco_ports.tcl times, in one session for each mode and corner, every
+   choice of flavor of the first four cells of each core-clock input, on
+   the same timer and constraints as sign-off.
+4. eco_plan.py moves the chains on a linear model of those steps until
+   every port register is within 30 ps of the mean and every input has a
+   choice of flavors that leaves 1 ps at setup and hold in every mode and
+   corner, the reference register moving with the mean.
+5. eco_apply.tcl makes the swaps, takes the cells out, and routes the
+   joined nets again (the router reported no violation in each round).
+
+Three rounds run, each on the extraction of the layout that the round
+before left:
+
+.. code-block:: text
+
+   round  before the round (sign-off groups)            planned moves
+   1      slack and clocks fail (as above)               strip 2 out, 5 to RVT; column 0 2 out; west 0 7 to SLVT;
+                                                         1 group chain 1 out; 1,716 cells to LVT (below)
+   2      slack fails (hold at FF), clocks pass          strip 1 out, 2 to RVT; west 0 1 out, 1 to LVT
+   3      slack and clocks pass (worst input 1.2 ps)     strip 1 to RVT, 1 to SLVT; west 0 1 out, 2 swaps
+
+   top-check-16 (the layout after round 3):
+   slack   42 of 42 items, setup +3.8 ps, hold +2.7 ps (only stale pending rows fail)
+   clocks  16 of 16 items: port registers within 35.45 ps of the mean at SS, TT and FF, slew under 60 ps
+
+Two earlier tries are kept here because they decided the design of the
+stage. A single round with the same model left hold 5.1 ps short at FF at
+199 endpoints, so the stage runs more than one round. A second round then
+over-corrected to setup -24.6 ps at SS, because the planner counted swaps
+to RVT on cells that were RVT already; it now gives each cell its own
+flavor and step.
+
+The margins are small: 3.8 ps of setup and 2.7 ps of hold at the sequencer
+inputs, in a window that the derate leaves 5 to 12 ps wide.
+
+SLVT
+----
+
+The top came out of routing at 34.6% SLVT cells on its own (37.0% in
+top-route-13), against the specification's 28%. Round 1 of the ECO takes
+cells with at least 150 ps of setup at SS to LVT, from the most slack
+down, in batches, while the worst setup slack of the layout does not fall
+(eco_recover.tcl): 1,716 cells, which leaves 4,441 of 17,836 cells SLVT
+(24.9%, counted in the final netlist as the stage reports count). A
+slower cell can only help hold; clock cells, the inputs' paths and cells
+with no timed path in the functional mode (the scan enable tree) are left
+as they are.
+
+Flat timing of the sequencer outputs
+------------------------------------
+
+The project's flat timing had read -17.5 ps (top-route-13) and -37.3 ps
+(top-eco-1) of setup at SS at ``seq_res_rule[7]``, where sign-off reads
+no miss. The same netlist, parasitics and constraints in sta give +35.9
+ps:
+
+.. code-block:: text
+
+   laypnr  572.5 1281.5   clock network delay (propagated)    -37.3 slack (VIOLATED)
+   sta     656.4 1365.4   clock network delay (propagated)    +35.9 slack (MET)
+
+laypnr counts an output delay given from a reference pin from another
+arrival of that pin than sta and the sign-off command do. The flat timing
+sessions now run in sta; the clock and H-tree reports, which read clock
+arrivals only, stay in laypnr.

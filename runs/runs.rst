@@ -6,6 +6,11 @@ with 5% OCV and the specification's uncertainty, hold at FF. Before the
 clock tree, clocks are ideal, so hold figures there are only a guide.
 Each run's record, where it has one, is named in the last column.
 
+Runs up to top-check-14 were made in a checkout whose commits did not
+land. Their work stands in the commits of 22 December 2026 from 39c30ac
+to 7cead08, with the same content, so the commit hashes named in those
+rows (among them 01705db, d465ca6 and e433aba) are not in this history.
+
 .. list-table::
    :header-rows: 1
 
@@ -493,3 +498,47 @@ Each run's record, where it has one, is named in the last column.
      - n/a
      - 18,882
      - README; levels passes, slack and clocks open
+   * - top-route-14
+     - 733dcc3
+     - goldfield_acl
+     - routed, before the ECO: LVT chains on the port registers' branches, a BUFx8 at groups of over 24 loads
+     - -32.2 (sign-off, sequencer inputs)
+     - n/a
+     - -10.6 FF, -1.5 TT (sign-off)
+     - n/a
+     - 0 (router)
+     - 17,844
+     - closure.rst (top-check-15)
+   * - top-check-15
+     - 733dcc3
+     - goldfield_acl
+     - slack and clocks of top-route-14 (round 1 of the ECO reads them): port registers 52.2 ps from the mean at SS; clock slew passes
+     - -32.2 (sign-off)
+     - n/a
+     - -10.6 FF (sign-off)
+     - n/a
+     - n/a
+     - 17,844
+     - closure.rst
+   * - top-eco-1
+     - 733dcc3
+     - goldfield_acl
+     - three rounds of the ECO on sign-off's parasitics: 8 chain cells out, chain and input swaps, 1,716 cells to LVT (SLVT 24.9%)
+     - +3.8 (sign-off, top-check-16)
+     - 0
+     - +2.7 (sign-off, top-check-16)
+     - n/a
+     - 0 (router, each round)
+     - 17,836
+     - closure.rst
+   * - top-check-16
+     - 733dcc3
+     - goldfield_acl
+     - slack and clocks of top-eco-1: both pass but for stale pending rows (taken off in 3ae4685)
+     - +3.8 (sign-off)
+     - 0
+     - +2.7 (sign-off)
+     - n/a
+     - n/a
+     - 17,836
+     - closure.rst
