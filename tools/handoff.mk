@@ -61,8 +61,31 @@ handoff-$(1)-$(2)-spef: $(HANDOFF_NEEDS) | $(HANDOFF_LOGS)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach role,$(HANDOFF_ROLES),$(eval $(call HANDOFF_SPEF,$(level),$(role)))))
 
+# Resolved constraints of one level, mode and corner, written by sta from the routed netlist and the hand-off's
+# parasitics, with every port delay's reference pin resolved: $(1) level, $(2) mode, $(3) role
+HANDOFF_KIT_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_,\
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
+HANDOFF_MACRO_LIB_goldfield_acl = $(SLICE_VIEWS)/acl_slice_$(1).lib
+HANDOFF_MACRO_LIB_acl_slice = $(KIT_LIB_DIR)/fakeram_256x$(SLOTS).lib
+define HANDOFF_RESOLVED
+handoff-$(1)-$(2)-$(3)-sdc: handoff-$(1)-$(3)-spef
+	@$(STAGE_RUN) handoff-$(1)-$(2)-$(3)-sdc $(HANDOFF_LOGS)/$(1)_$(2)_$(3)_sdc.stamp $(HANDOFF_OUT)/$(1)_$(2)_$(3).sdc \
+	  -- $(call RESULTS,$(1))/6_final.v $(HANDOFF_OUT)/$(1)_$(3).spef constraints/$(1)_$(2).sdc scripts/handoff_sdc.tcl -- \
+	  bash -o pipefail -c 'SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_CORNER=$(HANDOFF_CORNER_$(3)) \
+	    SDC_LIBS="$(call HANDOFF_KIT_LIBS,$(HANDOFF_CORNER_$(3))) $(call HANDOFF_MACRO_LIB_$(1),$(3))" \
+	    SDC_NETLIST=$(call RESULTS,$(1))/6_final.v SDC_SPEF=$(HANDOFF_OUT)/$(1)_$(3).spef SDC_FILE=constraints/$(1)_$(2).sdc \
+	    SDC_OUT=$(HANDOFF_OUT)/$(1)_$(2)_$(3).sdc sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit \
+	    scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1)_$(2)_$(3)_sdc.log 2>&1 && grep "^handoff sdc" $(HANDOFF_LOGS)/$(1)_$(2)_$(3)_sdc.log'
+.PHONY: handoff-$(1)-$(2)-$(3)-sdc
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(foreach role,$(HANDOFF_ROLES),\
+  $(eval $(call HANDOFF_RESOLVED,$(level),$(mode),$(role))))))
+
 HANDOFF_MADE := $(foreach role,$(HANDOFF_ROLES),handoff-goldfield_acl-$(role)-view) \
-  $(foreach level,$(HANDOFF_LEVELS),$(foreach role,$(HANDOFF_ROLES),handoff-$(level)-$(role)-spef))
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach role,$(HANDOFF_ROLES),handoff-$(level)-$(role)-spef)) \
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(foreach role,$(HANDOFF_ROLES),\
+    handoff-$(level)-$(mode)-$(role)-sdc)))
 
 # Files copied from the flow: hand-off name, source, and the stage that wrote it
 HANDOFF_COPIES = goldfield_acl.gds:$(TOP_RESULTS)/6_final.gds:goldfield_acl-final \
@@ -78,7 +101,9 @@ HANDOFF_ORIGINS = $(foreach copy,$(HANDOFF_COPIES),--origin $(word 1,$(subst :, 
     $(HANDOFF_LOGS)/goldfield_acl_$(role)_view.stamp) \
   --origin goldfield_acl.lef handoff-goldfield_acl-slow-view $(HANDOFF_LOGS)/goldfield_acl_slow_view.stamp \
   $(foreach level,$(HANDOFF_LEVELS),$(foreach role,$(HANDOFF_ROLES),--origin $(level)_$(role).spef \
-    handoff-$(level)-$(role)-spef $(HANDOFF_LOGS)/$(level)_$(role)_spef.stamp))
+    handoff-$(level)-$(role)-spef $(HANDOFF_LOGS)/$(level)_$(role)_spef.stamp)) \
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(foreach role,$(HANDOFF_ROLES),\
+    --origin $(level)_$(mode)_$(role).sdc handoff-$(level)-$(mode)-$(role)-sdc $(HANDOFF_LOGS)/$(level)_$(mode)_$(role)_sdc.stamp)))
 
 # Every view of both levels in one folder, then the manifest
 .NOTPARALLEL: handoff
