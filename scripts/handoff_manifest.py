@@ -56,6 +56,9 @@ def expected_views(levels, assembly, signoff_dir):
         for mode in modes:
             for sdc in mode.get("sdc", []):
                 views[os.path.basename(sdc)] = (level, "sdc", "", mode["name"])
+            # The same constraints with every port delay's reference pin resolved, one file a corner
+            for role in ROLES:
+                views[f"{level}_{mode['name']}_{role}.sdc"] = (level, "resolved_sdc", role, mode["name"])
     views[f"{assembly}.gds"] = (assembly, "gds", "", "")
     return views
 
@@ -111,6 +114,18 @@ def check_sdc(level, data):
     if b"create_clock" not in data:
         raise ViewFault("no create_clock")
     return ""
+
+
+def check_resolved_sdc(level, data):
+    text = data.decode(errors="replace")
+    if "create_clock" not in text:
+        raise ViewFault("no create_clock")
+    if "at_mean_arrival" in text or "source " in text:
+        raise ViewFault("still calls the helper")
+    references = text.count("-reference_pin")
+    if references == 0:
+        raise ViewFault("no port delay from a reference pin")
+    return f"{references} port delays from a resolved reference pin"
 
 
 def own_shapes(layout, cell):
@@ -267,6 +282,8 @@ def main():
                 summary = check_spef(level, data)
             elif view == "sdc":
                 summary = check_sdc(level, data)
+            elif view == "resolved_sdc":
+                summary = check_resolved_sdc(level, data)
             else:
                 summary = check_gds(path, level, os.path.join(folder, f"{level}.v"), blocks)
 
