@@ -144,12 +144,15 @@ runs by their names in the run table.
        of the top's registers, the port registers hang on an H-tree
        branch of their own that is balanced to that mean, and the
        integration notes give the latency the sequencer's clock must
-       match at every corner (619.6, 493.2 and 424.9 ps at SS, TT and
-       FF).
-     - sign-off timing of ``goldfield_acl`` (run top-signoff-2): setup
-       met at every ``seq_`` port; the inputs miss hold by up to 28.8 ps
-       at SS, and the port registers stand up to 36.7 ps (SS) and 38.1 ps
-       (FF) from the mean against 35 (open)
+       match at every corner (614.9, 491.1 and 424.5 ps at SS, TT and
+       FF). After routing, an ECO on sign-off's parasitics moves the port
+       registers' delay chains and picks the flavors of each input path's
+       cells, because the derate on both clock paths leaves an input 5 to
+       12 ps between setup and hold.
+     - sign-off timing of ``goldfield_acl`` (run top-check-16, and the
+       release run): every ``seq_`` input meets setup by 3.8 ps and hold
+       by 2.7 ps, and the port registers stand within 28.5 ps (SS), 21.2
+       ps (TT) and 21.7 ps (FF) of the mean against 35.45
    * - R15
      - After a short core reset, ``ack`` rose and fell before the fabric
        saw it, so a command reported ABORTED could still run.

@@ -74,22 +74,27 @@ the same latency from ``clk`` at every corner:
      - Latency from ``clk`` to the mean register (ps)
      - Port registers' worst distance from it (ps)
    * - SS
-     - 619.6
-     - 36.7
+     - 614.9
+     - 28.5
    * - TT
-     - 493.2
-     - 33.4
+     - 491.1
+     - 21.2
    * - FF
-     - 424.9
-     - 38.1
+     - 424.5
+     - 21.7
 
 The figures come from sign-off's timing of the routed block on its own
-parasitics (run top-check-13, repeated by top-signoff-2). The port
-registers' distance is over the limit of 35 ps at SS and FF, which is an
-open item. Any difference in the sequencer's latency comes out of the 248
-ps when the sequencer's clock is earlier, and out of the hold margin when
-it is later, and the hold margin at the sequencer inputs is already short
-(section Open items).
+parasitics (run top-check-16, the layout of the release run), against a
+limit of 35.45 ps (5% of the period). The block reaches them by an ECO on
+sign-off's parasitics after routing, which moves the port registers'
+clock chains; a later change to the block's top level moves them again.
+Any difference in the sequencer's latency comes out of the 248 ps when
+the sequencer's clock is earlier, and out of the hold margin when it is
+later. At the sequencer inputs the block keeps only 3.8 ps of setup at SS
+and 2.7 ps of hold, because the 5% derate on both clock paths, with no
+common path credited, leaves 5 to 12 ps between setup and hold there: the
+sequencer's latency must match these figures to a few picoseconds, or the
+derate must be met by a common clock point that the analysis credits.
 
 Port budgets
 ------------
@@ -218,9 +223,9 @@ die size.
      - 229.5 mA
      - slice-signoff-4
    * - The top's own cells
-     - 12.7 mW
-     - 18 mA
-     - the top's power check on a routed top of the same tree
+     - 12.5 mW
+     - 17.8 mA
+     - the top's power check on the release layout (top-eco-1)
    * - The whole block
      - about 1,298 mW
      - about 1.85 A
@@ -230,8 +235,13 @@ The 3% static drop is split as 1% inside a slice and 2% in the top's
 grid. A slice drops 0.40% on VDD and 0.47% on VSS on its own
 (slice-signoff-4). The top's part is judged by the project's own grid
 check (``make ir-grid``), which loads each slice over its own pin feeds.
-On the delivered layout it reads 2.43% on VDD and 2.82% on VSS for the
-top's part, so the 2% share is not met (section Open items).
+On the delivered layout it reads 2.82% on VDD and 2.91% on VSS for the
+top's part, and 2.60% and 3.29% in all, so the 2% share and, on VSS, the
+3% total are not met (section Open items). The worst points are cells of
+the H-tree's root at the spine centre, fed through about 6 um of M1 rail,
+and the south-west slice's ground pins, 43 um from the nearest ground
+bump. The sign-off command's own drop check, which loads each slice at its
+pin shapes, passes.
 
 Hand-off views
 --------------
@@ -258,12 +268,15 @@ stage digest and the commit that made it.
      - both levels at SS, TT and FF (the kit has one set of RC rules, so
        the three files agree)
    * - SDC
-     - functional and shift modes of both levels
+     - functional and shift modes of both levels, as committed, and
+       resolved at SS, TT and FF (12 files)
 
-The SDC files source the sign-off command's helper for port delays
-(``at_mean_arrival``), so you need that helper, or the resolved delays of
-the section Sequencer clock latency, to read them. A resolved SDC is not
-written yet. The Liberty views cover the functional mode. The SRAM macro
+The committed SDC files source the sign-off command's helper for port
+delays (``at_mean_arrival``). The hand-off also holds each of them
+resolved, one file a level, mode and corner
+(``LEVEL_MODE_ROLE.sdc``), with every port delay's reference register
+named, written by sta from the routed netlist and the hand-off's
+parasitics; those need no helper. The Liberty views cover the functional mode. The SRAM macro
 has a typical view only, so every timing figure in these views that runs
 through an SRAM is an estimate.
 
@@ -271,19 +284,22 @@ Open items
 ----------
 
 These stand in the block's pending list with their figures, and you
-should know of them before you integrate the block. The block's DRC finds
-no rule broken beyond those that the kit's own blocks break too, and its
-LVS passes (run top-signoff-2).
+should know of them before you integrate the block. Setup, hold, clock
+slew and port skew are met at every corner in both modes on sign-off's
+parasitics, and the block's DRC finds no rule broken beyond those that
+the kit's own blocks break too (the README names the run).
 
-* Hold at the sequencer inputs is missed by up to 28.8 ps at SS, 21.1 ps
-  at TT and 15.0 ps at FF, at about 194 inputs, in both modes. A later
-  sequencer clock makes it worse.
-* The sequencer port registers stand up to 36.7 ps (SS) and 38.1 ps (FF)
-  from the mean register against the 35 ps limit.
-* Clock slew at TT is 61.86 ps against 60 at one group of 53 registers.
+* The sequencer inputs keep only 3.8 ps of setup at SS and 2.7 ps of
+  hold at TT, in a window that the derate on both clock paths leaves 5 to
+  12 ps wide. The sequencer's clock latency must match the section
+  Sequencer clock latency to a few picoseconds.
 * The clock taps arrive at about 330 ps at SS against 300, and the
-  insertion is 656.3 ps against 650, on sign-off's parasitics.
-* The top's share of the static drop is 2.43% on VDD and 2.82% on VSS
-  against 2%, with the bump grid of the section Power.
-* The top alone has 37.0% SLVT cells against the 28% that each slice
-  meets; over both levels the share is 10.2%.
+  insertion is about 656 ps against 650, on sign-off's parasitics (the
+  project's clock report).
+* The top's share of the static drop is 2.82% on VDD and 2.91% on VSS
+  against 2%, and 3.29% in all on VSS against 3%, with the bump grid of
+  the section Power (the project's own grid check).
+* The project's table of each slice against the slice port budgets finds
+  the slices' outputs up to 48 ps short of their hold budget at SS while
+  every flat slack is positive: the top's capture registers stand later
+  than the slice budgets assume.

@@ -644,10 +644,16 @@ their pins.
 The 248 ps are counted from the mean clock arrival of every core-clock
 register of the top (the ``seq_`` delays are set against that arrival),
 not from the ``clk`` pin. The port registers hang on one branch of the
-H-tree, which is delayed to that mean twice: on placement wires when the
-tree is built, and again on global routes, because the branch's 120 um
-run from the trunk down to the strip is priced too slow on placement
-wires. The sequencer must therefore be clocked with a matching
+H-tree, which is delayed to that mean on placement wires when the tree is
+built and again on global routes. Sign-off's extraction prices the tree's
+long wires differently from both, and with the 5% derate on the
+reference register's and the port registers' clock paths (no common
+path credited) an input keeps only 5 to 12 ps between setup and hold at
+SS. The routed top therefore gets an ECO on sign-off's own parasitics,
+which moves the port registers' delay chains (cells swapped between LVT,
+SLVT and RVT, or taken out) and picks the flavors of each input path's
+cells (runs/closure.rst, The ECO on sign-off's parasitics). The sequencer
+must be clocked with a matching
 latency at every corner, because an insertion delay of several hundred
 picoseconds would otherwise come out of the 248 ps. The integration notes
 state this requirement.
@@ -752,7 +758,9 @@ Other limits
      - SLVT at most 28% of cells
      - 11,200 cells a slice at 40,000. SLVT goes to clock buffers and the
        critical stages (tree, merges), LVT to flops, RVT where slack
-       allows.
+       allows. Each level is held to it on its own: the top's cells with
+       at least 150 ps of setup at SS go to LVT after routing (8.6% in a
+       slice, 24.9% at the top, run top-eco-1).
 
 Cell count and SLOTS
 ~~~~~~~~~~~~~~~~~~~~
