@@ -41,7 +41,7 @@ endif
 SIGNOFF_DIR ?= signoff
 early_input = $(if $(filter $(1),$(LEVELS)),build/$(1)/$(1)_placed.def,build/synth_$(1)/$(1).v)
 
-.PHONY: synth floorplan place equiv targets signoff ci clean acl_slice-budgets picture bump-sources own-checks \
+.PHONY: synth floorplan place equiv targets signoff ci clean acl_slice-budgets picture bump-sources own-checks own-timing-checks \
   floorplan-check-routed
 synth: $(addsuffix -synth,$(LEVELS))
 floorplan: $(addsuffix -floorplan,$(LEVELS))
@@ -53,15 +53,22 @@ targets: $(addsuffix -targets,$(TARGET_LEVELS))
 # does not make: budgets, scan shift, floorplan, flat timing and the clock tree across both levels
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
+# Every level's run and the own checks run whatever an earlier one gives, and the target fails if any failed
 signoff: $(addsuffix -final,$(LEVELS))
-	@$(foreach level,$(SIGNOFF_LEVELS),signoff run $(SIGNOFF_DIR)/$(level).toml $(SIGNOFF_ARGS) --out build/signoff/$(level) &&) true
-	$(MAKE) -k own-checks
+	@failed=0; \
+	$(foreach level,$(SIGNOFF_LEVELS),signoff run $(SIGNOFF_DIR)/$(level).toml $(SIGNOFF_ARGS) --out build/signoff/$(level) || failed=1;) \
+	$(MAKE) -k own-checks || failed=1; \
+	exit $$failed
 
 # The timing checks read sign-off's parasitics, which price the clock tree's wire higher than the router's
 SIGNOFF_SPEFS = TOP_SPEF_SS=build/signoff/goldfield_acl/parasitics/SS.spef TOP_SPEF_FF=build/signoff/goldfield_acl/parasitics/FF.spef \
   SLICE_SPEF_SS=build/signoff/acl_slice/parasitics/SS.spef SLICE_SPEF_FF=build/signoff/acl_slice/parasitics/FF.spef
 
-own-checks: goldfield_acl-final acl_slice-budgets scan-shift-acl_slice scan-shift-goldfield_acl floorplan-check-routed ir-grid
+# Each check is a prerequisite of its own, so that make -k runs every one of them whatever another gives
+own-checks: goldfield_acl-final acl_slice-budgets scan-shift-acl_slice scan-shift-goldfield_acl floorplan-check-routed ir-grid \
+  own-timing-checks
+
+own-timing-checks: goldfield_acl-final
 	$(MAKE) -k flat-timing clock-report htree-report $(SIGNOFF_SPEFS)
 
 floorplan-check-routed: goldfield_acl-final
