@@ -290,6 +290,20 @@ flavor and step.
 The margins are small: 3.8 ps of setup and 2.7 ps of hold at the sequencer
 inputs, in a window that the derate leaves 5 to 12 ps wide.
 
+The planner refuses inputs it cannot read whole. On copies of round 3's
+files it exited 1 with each of these, and wrote no plan:
+
+.. code-block:: text
+
+   table cut short       eco plan: unparsed line 13189 of .../ports_func_SS.txt: seq_hdr_src_prefix[3] {input250 ...
+   an input left out     eco plan: .../ports_func_FF.txt holds other inputs or choices than ports_func_SS.txt
+   a step of 4 corners   eco plan: line 128 of .../chains.txt has 4 corners, not 3
+
+The stage also fails when the sign-off run writes no parasitics for a
+corner, when a table of eco_ports.tcl is missing, and when the router
+leaves a violation on the joined nets (tools/top.mk, eco_apply.tcl); those
+three were not provoked.
+
 SLVT
 ----
 
@@ -320,3 +334,45 @@ laypnr counts an output delay given from a reference pin from another
 arrival of that pin than sta and the sign-off command do. The flat timing
 sessions now run in sta; the clock and H-tree reports, which read clock
 arrivals only, stay in laypnr.
+
+The top's static drop in sign-off
+---------------------------------
+
+top-signoff-2 had passed the sign-off command's drop check, but its power
+figure was 12.8 mW: it started before slice-signoff-4 had ended, so no
+slice's current was counted (runs/signoff.csv, power_mw before the
+release run). In the release run every slice counts with the 160.7 mW of
+its own run (1,298 mW in all), and the check fails:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 820 s
+           fail drop/VDD: 6.4923 % (at most 2), 45.4 mV at u_slice_3 (428.52, 423.495)
+           fail drop/VSS: 6.6811 % (at most 2), 46.8 mV at u_slice_0 (142.2, 137.291)
+
+The command's own current files show where the current enters. Over
+u_slice_3 the M6 straps carry 7 to 9 mA each from x = 428.52 um, the
+middle of every strap, to the top's nearest M7 strap at x = 426.6 um, and
+the top's 350 M6-M7 vias over the slice share its 230 mA very unevenly:
+
+.. code-block:: text
+
+   net  slice  M6-M7 vias  current   largest   vias carrying 90%   median
+   VDD  3      350         229.9 mA   8.57 mA   87                 0.070 mA
+   VDD  5      364         229.8 mA  22.32 mA   80                 0.068 mA
+   VSS  0      350         230.6 mA   9.35 mA   87                 0.067 mA
+   VSS  6      364         230.0 mA  39.03 mA   71                 0.047 mA
+   (each of the eight slices: 48 to 91 vias carry 90%; ir/NET.current.csv of the release run)
+
+The slice's own grid takes its current from those straps at every M5
+crossing along them, so that current reaches the top's vias all along
+each strap. The project's own check (``make ir-grid``) loads each slice
+over its pin feeds in proportion to the slice's own current file; on the
+same layout and power its largest via carries 1.2 to 1.7 mA, and the top's
+part reads 2.82% on VDD and 2.91% on VSS. Both figures miss the 2% share.
+The command's figure stands under a 'tool:' row in signoff/pending (rerun
+top-check-17: open), and the project's check stands in with its own row.
+The worst points of the project's check are the H-tree's root cells at
+the spine centre, fed through about 6 um of M1 rail, and the south-west
+slice's ground pins, 43 um from the nearest ground bump; no grid change was
+made for them in this release.

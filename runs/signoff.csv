@@ -13,17 +13,17 @@ acl_slice,timed_endpoints,51622
 acl_slice,wire_length_um,1.06748e+06
 goldfield_acl,bench_latency_cycles,24
 goldfield_acl,bench_lookups_per_kcycle,1000
-goldfield_acl,cell_area_um2,2526.68
+goldfield_acl,cell_area_um2,2428.44
 goldfield_acl,core_area_um2,633119
 goldfield_acl,die_area_um2,633119
 goldfield_acl,excepted_endpoints,6939
 goldfield_acl,exceptions,14
-goldfield_acl,hold_slack_ns,-0.028845
+goldfield_acl,hold_slack_ns,0.002736
 goldfield_acl,lookup_rate_mlps,1410.44
 goldfield_acl,max_delays_ns,5.772
 goldfield_acl,period_ns,0.709
-goldfield_acl,power_mw,12.8034
-goldfield_acl,setup_slack_ns,0.002292
+goldfield_acl,power_mw,1297.95
+goldfield_acl,setup_slack_ns,0.003781
 goldfield_acl,synth_cells,6709
 goldfield_acl,timed_endpoints,21784
-goldfield_acl,wire_length_um,927384
+goldfield_acl,wire_length_um,920729
