@@ -49,9 +49,9 @@ runs by their names in the run table.
        rule planned for the trunk and H-tree is drawn at the least width
        by the router on M2 to M7.
      - slice tree: 309.1 ps tap to flop at SS (run slice-route-25); clock
-       report of top-route-13 on sign-off's parasitics: taps at about 330
-       ps and 12.7 ps apart, insertion 656.3 ps, flat skew 71.2 ps (taps
-       and insertion open)
+       report of the release run on sign-off's parasitics: taps at 333.3 to
+       350.7 ps and 17.4 ps apart, insertion 668.9 ps, flat skew 85.3 ps
+       (taps and insertion open)
    * - R4
      - An SRAM clock offset of 50 ps at SS shrinks to about 28 ps at FF,
        while the typical-only macro keeps its 50 ps hold. Up to 3,588
@@ -98,8 +98,8 @@ runs by their names in the run table.
      - Only ``req``, ``ack`` and ``busy`` are synchronized. The code is
        held from one core cycle before ``ack`` rises until ``req`` falls,
        and sampled as qualified data.
-     - refuse, sign-off crossing check (passes on the routed top, run
-       top-signoff-2)
+     - refuse, sign-off crossing check (passes on the routed top, runs
+       top-signoff-2 and the release run)
    * - R9
      - Slices left reset about three cycles after the top, and no port
        said when headers were accepted again.
@@ -171,7 +171,8 @@ runs by their names in the run table.
        and merge in the next stage, which uses one of the two spare
        cycles. Latency becomes 24 against the limit of 25.
      - placed top timing at SS (runs top-place-3 to -7), routed
-       top timing (run top-signoff-2, where setup is met), and the
+       top timing (runs top-signoff-2 and the release run, where setup
+       is met), and the
        bench figure ``latency_cycles``
    * - R17
      - A fabric reset during a WRITE_PATTERN, after which software

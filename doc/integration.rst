@@ -293,13 +293,14 @@ the kit's own blocks break too (the README names the run).
   hold at TT, in a window that the derate on both clock paths leaves 5 to
   12 ps wide. The sequencer's clock latency must match the section
   Sequencer clock latency to a few picoseconds.
-* The clock taps arrive at about 330 ps at SS against 300, and the
-  insertion is about 656 ps against 650, on sign-off's parasitics (the
-  project's clock report).
+* The clock taps arrive at 333.3 to 350.7 ps at SS against 300, 17.4 ps
+  apart against 10, and the insertion is 668.9 ps against 650, on
+  sign-off's parasitics (the project's clock report of the release).
 * The top's share of the static drop is 2.82% on VDD and 2.91% on VSS
   against 2%, and 3.29% in all on VSS against 3%, with the bump grid of
   the section Power (the project's own grid check).
 * The project's table of each slice against the slice port budgets finds
-  the slices' outputs up to 48 ps short of their hold budget at SS while
-  every flat slack is positive: the top's capture registers stand later
-  than the slice budgets assume.
+  the slices' ``scan_out[0]`` up to 47.5 ps short of its hold budget and
+  three slices' compare outputs up to 54.9 ps short of their setup budget
+  at SS, while every flat slack is positive; the cause of the difference
+  is not established.

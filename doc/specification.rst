@@ -486,8 +486,9 @@ ps, about 0.41 ps/um, and shorter segments cost as much in buffers as
 they save in wire. On the router's extraction the taps arrive at 290 to
 298 ps at SS, within 7 ps of each other, and the insertion is 623 ps
 (clock report of top-route-13). Sign-off's extraction makes the tree's
-wire delays about 30% longer: there the taps arrive at about 330 ps and
-12.7 ps apart, and the insertion is 656.3 ps. The sign-off figures are
+wire delays about 30% longer: on the release layout the taps arrive at
+333.3 to 350.7 ps and 17.4 ps apart, and the insertion is 668.9 ps (clock
+report of the release run). The sign-off figures are
 the ones that count, so the 300 ps part, the 10 ps tap spread and the
 650 ps total are all missed by the top, and stand in the pending list.
 

@@ -542,3 +542,59 @@ rows (among them 01705db, d465ca6 and e433aba) are not in this history.
      - n/a
      - 17,836
      - closure.rst
+   * - release (acl_slice)
+     - 8fef3b5
+     - acl_slice
+     - make signoff from a fresh clone, whole sign-off with --record: SIGNOFF PASS, 28 checks
+     - +4.5 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - n/a
+     - pass (140 of 700 windows)
+     - 39,828
+     - README; runs/signoff.csv
+   * - release (goldfield_acl)
+     - 8fef3b5
+     - goldfield_acl
+     - the same run, whole sign-off with --record: 28 checks pass, ir fails (6.49% VDD, 6.68% VSS against 2%)
+     - +3.8 (sign-off)
+     - 0
+     - +2.7 (sign-off)
+     - n/a
+     - pass (1,288 of 6,440 windows; 831,973 markers in stock rules)
+     - 17,836
+     - README; closure.rst; runs/signoff.csv
+   * - top-check-17
+     - 8fef3b5
+     - goldfield_acl
+     - ir of the release layout under the 'tool:' row: open
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 17,836
+     - closure.rst
+   * - release own checks
+     - 8fef3b5
+     - both
+     - make -k own-checks and the timing checks by hand in the release checkout: scan shift, floorplan and budgets pass; the grid check (2.82%, 2.91%), the clock report (taps 350.7 ps, insertion 668.9 ps), the H-tree report (spread 17.4 ps) and the slice budget table fail
+     - +3.8 (flat, SS)
+     - n/a
+     - +3.8 SS, +4.3 FF (flat)
+     - n/a
+     - n/a
+     - n/a
+     - README; release_slice_budgets.txt, release_sequencer_ports.txt, htree_report_release.rst
+   * - release hand-off
+     - 8fef3b5
+     - both
+     - make handoff in the release checkout: 33 views, 872.7 MB, with a manifest
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - handoff_release.rst
+
