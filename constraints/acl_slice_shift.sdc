@@ -28,11 +28,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 
 # Every port at 40% of the period
 # The hold budgets are those of the functional mode, because the clock skew that they cover does not change
-# with the period.
+# with the period. The scan outputs keep their own, as in that mode.
 set outside [at_mean_arrival clk]
 set data_inputs [get_ports {rst cmp_valid cmp_bubble cmp_epoch cmp_src_prefix* cmp_dst_prefix* rule_valid rule_bubble rule_epoch rule_key* upd_valid upd_select upd_op* upd_table* upd_slot* upd_epoch upd_attr* upd_value* upd_mask* scan_en scan_in*}]
-set data_outputs [get_ports {cmp_src_hit cmp_dst_hit cmp_src_class* cmp_dst_class* rule_hit rule_priority* rule_slot* upd_done upd_refused scan_out*}]
+set data_outputs [get_ports {cmp_src_hit cmp_dst_hit cmp_src_class* cmp_dst_class* rule_hit rule_priority* rule_slot* upd_done upd_refused}]
+set scan_outputs [get_ports {scan_out*}]
 set_input_delay {*}$outside -max 1600 $data_inputs
 set_input_delay {*}$outside -min -20 $data_inputs
 set_output_delay {*}$outside -max 1600 $data_outputs
 set_output_delay {*}$outside -min -35 $data_outputs
+set_output_delay {*}$outside -max 1600 $scan_outputs
+set_output_delay {*}$outside -min -65 $scan_outputs

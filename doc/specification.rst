@@ -521,6 +521,11 @@ flip-flop clock pins of the core domain in the flat design, must stay
 within 120 ps, so a slice's own flops must spread by about 100 ps at
 most.
 
+The taps and their spread, the insertion, the skew and the SRAM lead are
+all judged on the mean of the early and late clock arrival that the timer
+gives under the 5% derates, so the clock pin of ``u_slice_0``, at 307.7 ps
+at SS, is reached at 286.3 ps early and 329.1 ps late (release 1.1 run).
+
 The SRAM clock pins are clocked ahead of the slice's flops, so that the
 macro's 50 ps hold at every corner is met by clock lead rather than by
 hold buffers on 3,588 inputs. The plan asked for 50 ps at FF. The routed
@@ -689,9 +694,9 @@ Slice ports
 The slice's port budgets in functional mode count from the slice's mean
 register clock arrival. Scan ports get 40% of the period for setup, and
 in shift mode every port gets 40% of 4 ns for setup. The hold budgets
-are the same for every port in both modes, because the clock skew that
-they cover does not change with the period. Every port has a
-BUFx4_ASAP7_75t_R driver and a 5 fF load, as at the top.
+are the same in both modes, because the clock skew that they cover does
+not change with the period. Every port has a BUFx4_ASAP7_75t_R driver
+and a 5 fF load, as at the top.
 
 .. list-table::
    :header-rows: 1
@@ -700,37 +705,105 @@ BUFx4_ASAP7_75t_R driver and a 5 fF load, as at the top.
      - Setup (max)
      - Hold (min)
    * - inputs
-     - 400 ps
+     - 400 ps (scan inputs 283.6 ps)
      - -20 ps
-   * - outputs
+   * - ``scan_out``
+     - 283.6 ps
+     - -65 ps
+   * - other outputs
      - 400 ps
      - -35 ps
 
-The clock skew between a station and the slice can reach 35 ps at FF
-under OCV, and the hold parts cover it. About 230 ps of clock path on each side is not
-shared at FF (the last H-tree branch and the slice tree against the
-station's delay), and the 5% derate on both gives 0.05 x 460 = 23 ps. The
-station's delay may miss the slices' mean by up to 12 ps more, which makes
-35 ps.
+Setup is judged at SS, and hold at SS and FF. Each budget is derived at
+every corner where it is judged, and the slice takes the worst corner's
+value, because one set of constraints serves every corner. At each
+corner the top's need is what the worst of the eight placements takes
+of the budget in flat timing, with the derates, the unshared clock and
+the stations' measured offset from the slices' mean counted as the timer
+counts them. The budget must exceed that need by at least 10 ps, which
+covers the difference between the router's extraction and sign-off's
+and a drift of the stations' clock between layouts.
 
-* Inputs, setup. The station's clock up to 35 ps late, its clock to
-  output (65 ps) and the wire to the farthest pin (102 ps), derated, come
-  to about 215 ps, well inside 400 ps. The slice keeps 709 - 21 - 400 =
-  288 ps from the pin to a port register that stands next to it.
-* Inputs, hold. The station's clock may be 35 ps early and its flop's
-  clock to output at FF is at least 15 ps after the early derate (SDFHx1
-  gives about 27 ps), so data can reach the pin 20 ps before the mean
-  arrival. No credit is taken for the wire.
-* Outputs, hold. The station may capture 35 ps late, and neither the wire
-  nor the station's hold time is counted, so the slice must hold its
-  outputs for 35 ps after its mean arrival.
+.. list-table:: Top's need by corner (run budget-table-4, on release 1.1)
+   :header-rows: 1
+
+   * - Ports and check
+     - SS
+     - FF
+     - Worst placement
+     - Budget
+     - Left
+   * - inputs, setup (latest arrival)
+     - 385.7 ps
+     - 220.4 ps
+     - ``u_slice_3``, ``cmp_src_prefix[60]``
+     - 400 ps
+     - 14.3 ps
+   * - scan inputs, setup
+     - 173.9 ps
+     - 79.2 ps
+     - ``u_slice_5``, ``scan_in[2]``
+     - 283.6 ps
+     - 109.7 ps
+   * - inputs, hold (earliest arrival)
+     - 77.0 ps
+     - 19.1 ps
+     - ``u_slice_2``, ``cmp_dst_prefix[1]`` (FF)
+     - -20 ps
+     - 39.1 ps
+   * - outputs, setup (latest departure)
+     - 354.7 ps
+     - 210.6 ps
+     - ``u_slice_4``, ``cmp_dst_hit``
+     - 400 ps
+     - 45.3 ps
+   * - ``scan_out``, setup
+     - 119.1 ps
+     - 56.9 ps
+     - ``u_slice_3``, ``scan_out[2]``
+     - 283.6 ps
+     - 164.5 ps
+   * - ``scan_out``, hold (shortest hold)
+     - 50.6 ps
+     - 23.7 ps
+     - ``u_slice_0``, ``scan_out[0]`` (SS)
+     - -65 ps
+     - 14.4 ps
+   * - other outputs, hold
+     - 6.2 ps
+     - -10.7 ps
+     - ``u_slice_3``, ``rule_priority[5]`` (SS)
+     - -35 ps
+     - 28.8 ps
+
+An input budget of -20 ps means that data may reach the pin 20 ps before
+the mean arrival, and an output budget of -35 ps that the slice holds its
+outputs for 35 ps after it. Up to release 1.1 every hold budget was
+derived at FF alone, which the ``scan_out`` ports miss at SS by 15.6 ps.
+
+* Inputs, setup. The station's clock, its clock to output (65 ps) and
+  the wire to the farthest pin (102 ps), derated, come to about 215 ps,
+  well inside 400 ps. The flat table measures up to 385.7 ps because
+  the placement's wire into the slice counts on the top's side. The
+  slice keeps 709 - 21 - 400 = 288 ps from the pin to a port register
+  that stands next to it.
+* Inputs, hold. The station's clock may be 35 ps early at FF and its
+  flop's clock to output is at least 15 ps after the early derate
+  (SDFHx1 gives about 27 ps). At SS the clock to output is about 60 ps,
+  which outweighs the larger derate.
 * Outputs, setup. A slice output must leave by 288 ps and in fact leaves
   by about 80 ps, straight from its port register. For ``cmp_`` outputs
-  the top needs about 102 + 130 + 25 + 35 = 292 ps, inside the 400 ps.
-  ``rule_`` outputs go straight into the stations' stage 21 registers, so
-  the top needs only the wire, about 102 + 25 + 35 = 162 ps.
-
-Every slice must close inside these budgets in all eight placements.
+  the top needs about 102 + 130 + 25 + 35 = 292 ps, and the flat table
+  measures 354.7 ps at SS.
+* Outputs, hold. The stations' registers sit on short branches, and the
+  slice need hold its outputs only for 6.2 ps at SS. The top captures
+  ``scan_out`` on its scan pipeline registers, behind a chain of twelve
+  delay cells from the column's node of the H-tree. For ``u_slice_0`` at
+  SS the capturing clock runs 352 ps and the launching clock 284 ps past
+  that node, and their 5% derates take 31.8 ps. The capturing registers
+  stand 4.3 ps after the slices' mean, and their hold time less the wire
+  takes the other 14.5 ps of the 50.6 ps. At FF the same path needs
+  23.7 ps, so the budget of 65 ps is set by SS.
 
 The constraints name the register nearest the mean, and the timer then
 takes that register's late arrival for setup and its early arrival for
@@ -740,15 +813,16 @@ favour of the outputs and against the inputs. The flat budget table
 therefore moves the slack of the slice alone back to the mean before it
 compares it with the flat slack.
 
-The 230 ps of unshared clock on each side holds at FF for slices 0, 1, 4
-and 5 (455 to 505 ps in all, 23 to 25 ps of derate), whose tree meets
-the station's at the H-tree node of their column. The tree of slices 2,
-3, 6 and 7 meets the station's only at the spine's repeater, so 565 to
-605 ps is unshared at FF and its derate takes 28 to 30 ps. At SS the
-unshared path is 680 to 870 ps and its derate takes 34 to 44 ps. The
-``cmp_`` outputs keep room for this in the 108 ps that their 292 ps
-leaves, but only while the stations' class registers stay within 12 ps
-of the slices' mean and the top's logic near 130 ps.
+Every slice must close inside these budgets in all eight placements.
+
+The unshared clock is longest for slices 2, 3, 6 and 7, whose tree meets
+the stations' only at the spine's repeater: 565 to 605 ps at FF and 680
+to 870 ps at SS, whose derate takes 28 to 30 ps and 34 to 44 ps. Their
+stations stand up to 16 ps ahead of the slices' mean at SS, which the
+outputs gain and the inputs lose. The ``cmp_`` outputs keep room for
+this in the 108 ps that their 292 ps estimate leaves, but only while the
+stations' class registers stay within 12 ps of the slices' mean and the
+top's logic near 130 ps.
 
 Scan enable
 ~~~~~~~~~~~

@@ -253,3 +253,34 @@ Not done in this release: aiming the column branches 15 ps or more ahead
 of the slices' mean at SS (which takes hold margin of the paths into the
 slices), or deriving the output hold budget at SS as well and hardening
 the slice to it. The miss stands in signoff/pending.
+
+Budgets derived at each corner
+------------------------------
+
+Run budget-table-4 timed the release 1.1 netlists flat at SS and FF in
+functional mode, on that run's sign-off parasitics, with the table now
+writing every port's margin (``budget_ports.txt``) and
+``scripts/flat_tables.py`` listing the worst margin of each port group over
+the eight placements. The groups that set a budget:
+
+.. code-block:: text
+
+   corner check          group            margin  slice and port
+   ss     input setup    cmp_src_prefix     14.3  u_slice_3 cmp_src_prefix[60]
+   ss     input hold     scan_in            97.0  u_slice_6 scan_in[1]
+   ff     input hold     cmp_dst_prefix     39.1  u_slice_2 cmp_dst_prefix[1]
+   ss     output setup   cmp_dst_hit        45.3  u_slice_4 cmp_dst_hit
+   ss     output hold    rule_priority      28.8  u_slice_3 rule_priority[5]
+   ff     output hold    rule_slot          45.7  u_slice_6 rule_slot[0]
+   ss     output hold    scan_out          -15.6  u_slice_0 scan_out[0]
+   ff     output hold    scan_out           11.3  u_slice_4 scan_out[0]
+
+Only the scan outputs miss, and only at SS. Every other group keeps at
+least 14.3 ps at every corner. The top's need is the budget less the
+margin: the scan outputs must hold for 35 + 15.6 = 50.6 ps at SS and
+23.7 ps at FF, and the other outputs for 6.2 ps at SS. The scan outputs
+therefore take a hold budget of their own, -65 ps in both modes, which
+keeps 14.4 ps for the extraction difference and a drift of the capturing
+registers' clock. The specification's section Budgets, Slice ports gives
+the derivation by corner. The slice was hardened again to it (run
+slice-route-27).

@@ -138,6 +138,38 @@ def budget_table(folder):
         more = f" and {len(ports) - MISSES_SHOWN} more" if len(ports) > MISSES_SHOWN else ""
         count = f"{len(ports)} port{'s' if len(ports) > 1 else ''}"
         lines.append(f"{slice_name} {mode} {corner} {CHECK_NAMES[check]}: {count}, {shown}{more}")
+    return lines + [""] + group_table(folder)
+
+
+def group_table(folder):
+    worst = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            path = folder / f"{mode}_{corner}" / "budget_ports.txt"
+            for line in read(path).splitlines():
+                if not line or line.startswith("#"):
+                    continue
+                fields = line.split()
+                if len(fields) != 8 or fields[0] != mode or fields[1] != corner or fields[3] not in CHECKS:
+                    fail(f"unparsed line in {path}: {line}")
+                slice_name, check, margin, port = fields[2], fields[3], float(fields[4]), fields[5]
+                key = (mode, corner, check, port.split("[")[0])
+                if key not in worst or margin < worst[key][0]:
+                    worst[key] = (margin, slice_name, port)
+    if not worst:
+        fail("no port in the budget port files")
+
+    # List each port group's worst margin over the eight placements
+    lines = [
+        "Worst margin in ps of each port group over the eight placements, the budget derivation's input",
+        "",
+        f"{'mode':6} {'corner':6} {'check':13} {'group':16} {'margin':>8}  slice and port",
+    ]
+    for key in sorted(worst, key=lambda key: (MODES.index(key[0]), CORNERS.index(key[1]),
+                                              CHECKS.index(key[2]), key[3])):
+        mode, corner, check, group = key
+        margin, slice_name, port = worst[key]
+        lines.append(f"{mode:6} {corner:6} {CHECK_NAMES[check]:13} {group:16} {margin:8.1f}  {slice_name} {port}")
     return lines
 
 

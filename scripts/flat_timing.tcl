@@ -526,6 +526,8 @@ if {"budgets" in $reports} {
     # Measure every port of every slice
     set table [open $out/budgets.txt w]
     puts $table "# kind mode corner slice check margin_ps port flat_slack_ps"
+    set every [open $out/budget_ports.txt w]
+    puts $every "# mode corner slice check margin_ps port flat_slack_ps alone_slack_ps"
     set unmatched 0
     foreach slice $slices {
         set worst [dict create]
@@ -592,6 +594,8 @@ if {"budgets" in $reports} {
                 if {![dict exists $worst $key] || $margin < [lindex [dict get $worst $key] 0]} {
                     dict set worst $key [list $margin $port $flat]
                 }
+                puts $every [format "%s %s %s %s %.1f %s %.1f %.1f" $mode $corner $slice $key $margin $port $flat \
+                    [expr {$flat - $margin}]]
                 if {$margin < 0} {
                     incr misses
                     puts $table [format "miss %s %s %s %s %.1f %s %.1f" $mode $corner $slice $key $margin $port $flat]
@@ -613,6 +617,7 @@ if {"budgets" in $reports} {
         }
     }
     close $table
+    close $every
     if {$unmatched} {
         stop "$unmatched port checks timed on one side only"
     }

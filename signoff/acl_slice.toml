@@ -36,6 +36,17 @@ modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
+# Scan outputs hold for 65 ps, the worst corner's need (SS, at the top's scan registers)
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [-0.065, 0.2836]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [-0.065, 1.6]
+
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
