@@ -24,6 +24,7 @@ FLAT_TOP_STAGE ?= final
 include mk/floorplan.mk
 include mk/coverage.mk
 include mk/ir.mk
+include mk/sram.mk
 
 # Checks of every level's last stage
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_CHECKS,$(level))))
@@ -100,7 +101,7 @@ acl_slice-budgets: acl_slice-views
 
 ci: $(addprefix sources-,$(SIGNOFF_LEVELS)) $(addprefix coverage-,$(SIGNOFF_LEVELS)) bench-xcheck $(addsuffix -flow-check,$(LEVELS)) equiv \
   $(addprefix early-,$(SIGNOFF_LEVELS)) targets acl_slice-budgets scan-shift-acl_slice floorplan-check floorplan-check-cases \
-  ir-grid-cases
+  ir-grid-cases sram-view-cases
 
 clean:
-	rm -rf build/handoff $(foreach level,$(LEVELS),build/$(level) build/synth_$(level) build/signoff/$(level) build/signoff/$(level).*)
+	rm -rf build/handoff $(SRAM_VIEW_DIR) $(foreach level,$(LEVELS),build/$(level) build/synth_$(level) build/signoff/$(level) build/signoff/$(level).*)

@@ -56,10 +56,13 @@ load_ff = 5.0
 [power]
 macro_mw.fakeram_256x128 = 1.5
 
-# Chunk SRAM, simulated with the replace-write model
+# Chunk SRAM, simulated with the replace-write model. Sign-off adds power.macro_mw to the power that Liberty states,
+# so every corner reads a view that make builds from the kit's Liberty with its timing and without its power, and
+# each SRAM counts at 1.5 mW alone.
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/sim/fakeram_256x128.sv"]
+lib = { slow = "build/views_sram/fakeram_256x128.lib", typical = "build/views_sram/fakeram_256x128.lib", fast = "build/views_sram/fakeram_256x128.lib" }
 
 # Scan chains are stitched in layout, so the functional bench holds scan_en at 0
 [[inserted]]
