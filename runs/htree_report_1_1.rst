@@ -6,8 +6,18 @@ H-tree report of release 1.1
 in the SS session, FF.spef in the FF session) against the slices' slow
 and fast timing views, one corner a session. The taps stand within 3.1 ps
 at SS and 2.7 ps at FF, and every neighbour path between the top's
-registers and a slice holds at both corners. The stage table of the same
-sessions is runs/htree_stages_1_1.txt.
+registers and a slice holds at both corners. Each tap arrival is the mean
+of the early and late arrival at the slice's clock pin, and the spread is
+judged on those means, as the clock report judges its taps, insertion,
+skew and SRAM lead.
+
+The stage table, runs/htree_stages_1_1.txt, was made again by ``make
+htree-report`` on the same data after its generator was changed to give
+the early and late arrival and their mean at each stage. Its late
+arrivals, delays and wires are those of the run's own table, and its
+means at the slices' clock pins are the tap arrivals below (286.3 ps
+early, 329.1 ps late and 307.7 ps judged at ``u_slice_0`` at SS). The
+H-tree report of those sessions gives every figure below unchanged.
 
 .. code-block:: text
 

@@ -7,6 +7,8 @@ import re
 import sys
 
 POINT = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+[-\d]+)?\s*\)")
+COLUMNS = ("driver", "cell", "net", "fanout", "wire_cap_ff", "pin_cap_ff", "load", "input_late", "load_early",
+           "load_late", "cell_delay", "wire_delay")
 SEGMENT = re.compile(r"(?:ROUTED|NEW)\s+(\S+)\s+(?:TAPER\s+|TAPERRULE\s+\S+\s+)?(?:STYLE\s+\d+\s+)?((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+[-\d]+)?\s*\)\s*)+)")
 
 
@@ -65,6 +67,9 @@ def stage_lines(path):
         header = handle.readline().split()
         if not header or header[0] != "stage":
             fail(f"no header in {path}")
+        missing = [name for name in COLUMNS if name not in header]
+        if missing:
+            fail(f"no column {', '.join(missing)} in {path}")
         for line in handle:
             fields = line.split()
             if len(fields) != len(header):
@@ -73,6 +78,14 @@ def stage_lines(path):
     if not rows:
         fail(f"no stage lines in {path}")
     return rows
+
+
+# Format one corner's delays and arrivals at a load
+def timing(row):
+    early = float(row["load_early"])
+    late = float(row["load_late"])
+    return (f"{float(row['cell_delay']):7.1f} {float(row['wire_delay']):7.1f} {early:8.1f} {late:7.1f} "
+            f"{(early + late) / 2:7.1f}")
 
 
 def main():
@@ -91,14 +104,17 @@ def main():
     # Keep the tree itself: the port, the nodes and the taps, without the branches to the top's registers
     print(arguments.title)
     print()
-    print("Arrivals and delays in ps (late, rising), capacitance in fF, wire in um. Wire delay runs from the")
-    print("driver's output to the load's input; the layers are those of the driver's whole net.")
+    print("Times in ps of the rising edge, capacitance in fF, wire in um. Each corner gives the load's early and")
+    print("late arrival, derated as the constraints derate them, and their mean, which is the arrival that the")
+    print("clock report and the H-tree report judge. The cell and wire delays are late. Wire delay runs from the")
+    print("driver's output to the load's input. The layers are those of the driver's whole net.")
     print()
     header = (f"{'driver':28} {'cell':22} {'load':30} {'fo':>2} {'wire':>6} {'M6':>6} {'M7':>6} {'other':>6} "
-              f"{'Cwire':>6} {'Cpin':>5} {'cell SS':>7} {'wire SS':>7} {'at SS':>7} {'cell FF':>7} {'wire FF':>7} {'at FF':>7}")
+              f"{'Cwire':>6} {'Cpin':>5} {'cell SS':>7} {'wire SS':>7} {'early SS':>8} {'late SS':>7} {'mean SS':>7} "
+              f"{'cell FF':>7} {'wire FF':>7} {'early FF':>8} {'late FF':>7} {'mean FF':>7}")
     print(header)
     print("-" * len(header))
-    for row in sorted(slow, key=lambda row: (float(row["input_arrival"]), float(row["load_arrival"]))):
+    for row in sorted(slow, key=lambda row: (float(row["input_late"]), float(row["load_late"]))):
         if "branch" in row["driver"] or "branch" in row["load"]:
             continue
         other = fast.get((row["driver"], row["load"]))
@@ -111,8 +127,7 @@ def main():
         load = row["load"].replace("_buffer/A", "").replace("htree_", "")
         print(f"{driver:28} {row['cell']:22} {load:30} {int(row['fanout']):2d} {total:6.1f} {length['M6']:6.1f} "
               f"{length['M7']:6.1f} {rest:6.1f} {float(row['wire_cap_ff']):6.2f} {float(row['pin_cap_ff']):5.2f} "
-              f"{float(row['cell_delay']):7.1f} {float(row['wire_delay']):7.1f} {float(row['load_arrival']):7.1f} "
-              f"{float(other['cell_delay']):7.1f} {float(other['wire_delay']):7.1f} {float(other['load_arrival']):7.1f}")
+              f"{timing(row)} {timing(other)}")
 
 
 if __name__ == "__main__":

@@ -1,21 +1,22 @@
 # H-tree stage table
 
 # One line for each tree node and each of its loads: the node's input and
-# output arrival, its cell delay, the wire delay to the load, the net's
-# wire and pin capacitance and its fanout. htree_stages.py adds the wire
-# lengths and layers from the routed DEF.
+# output arrival, early and late, its late cell delay, the late wire delay
+# to the load, the net's wire and pin capacitance and its fanout.
+# htree_stages.py adds the wire lengths and layers from the routed DEF.
 set stages_report $::env(REPORTS_DIR)/htree_stages_${corner}.txt
 set stages_out [open $stages_report w]
-puts $stages_out "stage corner driver cell input_arrival output_arrival cell_delay net fanout wire_cap_ff pin_cap_ff load load_arrival wire_delay input_slew load_slew"
+puts $stages_out "stage corner driver cell input_early input_late output_early output_late cell_delay net fanout wire_cap_ff pin_cap_ff load load_early load_late wire_delay input_slew load_slew"
 
-# Late rising arrival and slew at a pin
-# The report runs at the caller's level, so its arguments are filled in here.
+# Early and late rising arrival, and slew, at a pin
+# The report runs at the caller's level, so its arguments are filled in here. A pin with one arrival has
+# the same early and late arrival.
 proc stage_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   if {![regexp {\(\S+ \^\) r ([-\d.]+)(?::([-\d.]+))?} $text -> early late]} {
     error "htree stages: no clock arrival at [get_full_name $pin] at $corner: $text"
   }
-  return [expr {$late eq "" ? $early : $late}]
+  return [list $early [expr {$late eq "" ? $early : $late}]]
 }
 proc stage_slew {pin corner} {
   set value [get_property $pin slew_max_rise]
@@ -36,8 +37,8 @@ foreach cell [concat [list port] $stage_nodes] {
     set driver [get_ports $htree_clock]
     set name $htree_clock
     set master port
-    set input_arrival 0.0
-    set output_arrival 0.0
+    set input_arrival {0.0 0.0}
+    set output_arrival {0.0 0.0}
     set input_slew 0.0
     set net [get_nets $htree_clock]
   } else {
@@ -61,9 +62,12 @@ foreach cell [concat [list port] $stage_nodes] {
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   foreach load $loads {
     set load_arrival [stage_arrival $load $corner]
-    puts $stages_out [format "stage %s %s %s %.1f %.1f %.1f %s %d %.2f %.2f %s %.1f %.1f %.1f %.1f" $corner $name $master \
-      $input_arrival $output_arrival [expr {$output_arrival - $input_arrival}] [get_full_name $net] [llength $loads] \
-      [lindex [split [expr {$wire_cap eq "" ? 0 : $wire_cap}] -] end] [lindex [split [expr {$pin_cap eq "" ? 0 : $pin_cap}] -] end] [get_full_name $load] $load_arrival [expr {$load_arrival - $output_arrival}] \
+    set input_late [lindex $input_arrival 1]
+    set output_late [lindex $output_arrival 1]
+    set load_late [lindex $load_arrival 1]
+    puts $stages_out [format "stage %s %s %s %.3f %.3f %.3f %.3f %.1f %s %d %.2f %.2f %s %.3f %.3f %.1f %.1f %.1f" $corner $name $master \
+      {*}$input_arrival {*}$output_arrival [expr {$output_late - $input_late}] [get_full_name $net] [llength $loads] \
+      [lindex [split [expr {$wire_cap eq "" ? 0 : $wire_cap}] -] end] [lindex [split [expr {$pin_cap eq "" ? 0 : $pin_cap}] -] end] [get_full_name $load] {*}$load_arrival [expr {$load_late - $output_late}] \
       $input_slew [stage_slew $load $corner]]
     incr stage_count
   }
