@@ -98,8 +98,10 @@ proc wns {} {
   }
   return $worst
 }
+# Allow the worst path half a picosecond, because a swapped cell's pin capacitance differs slightly from its
+# twin's, and a batch that only loads the worst path's side branches would otherwise be taken back whole
 set start_wns [wns]
-set floor [expr {min($start_wns, $least_wns)}]
+set floor [expr {min($start_wns, $least_wns) - 0.5}]
 set swaps {}
 set batch 400
 set index 0
