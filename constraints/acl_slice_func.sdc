@@ -39,14 +39,14 @@ set_output_delay {*}$outside -max 400 $slice_outputs
 set_output_delay {*}$outside -min -35 $slice_outputs
 
 # Scan ports
-# The setup budget shrinks to 40% of the period. The scan outputs hold for 65 ps, because the top captures them
+# The setup budget shrinks to 40% of the period. The scan outputs hold for 80 ps, because the top captures them
 # on registers behind a long chain of delay cells, whose derate at SS outweighs the skew that the other ports see.
 set scan_inputs [get_ports {scan_en scan_in*}]
 set scan_outputs [get_ports {scan_out*}]
 set_input_delay {*}$outside -max 283.6 $scan_inputs
 set_input_delay {*}$outside -min -20 $scan_inputs
 set_output_delay {*}$outside -max 283.6 $scan_outputs
-set_output_delay {*}$outside -min -65 $scan_outputs
+set_output_delay {*}$outside -min -80 $scan_outputs
 
 # The flow leaves the shift enable free, which would time its tree at the
 # functional period. It only has to settle within a 4 ns shift cycle, so the

@@ -38,4 +38,4 @@ set_input_delay {*}$outside -min -20 $data_inputs
 set_output_delay {*}$outside -max 1600 $data_outputs
 set_output_delay {*}$outside -min -35 $data_outputs
 set_output_delay {*}$outside -max 1600 $scan_outputs
-set_output_delay {*}$outside -min -65 $scan_outputs
+set_output_delay {*}$outside -min -80 $scan_outputs

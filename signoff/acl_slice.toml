@@ -36,16 +36,16 @@ modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
-# Scan outputs hold for 65 ps, the worst corner's need (SS, at the top's scan registers)
+# Scan outputs hold for 80 ps, the worst corner's need (SS, at the top's scan registers) with its allowance
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [-0.065, 0.2836]
+output_ns = [-0.080, 0.2836]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
-output_ns = [-0.065, 1.6]
+output_ns = [-0.080, 1.6]
 
 [[timing.port]]
 name = ["*"]
