@@ -17,7 +17,7 @@ IR_GRID = OPENBLAS_NUM_THREADS=$(IR_THREADS) $(IR_PYTHON) scripts/ir_grid.py \
   --rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
   --limits signoff/goldfield_acl.limits.toml --slice-limits signoff/acl_slice.limits.toml --supply 0.7
 
-.PHONY: ir-grid ir-grid-cases
+.PHONY: ir-grid ir-grid-cases ir-grid-kit-power
 
 ir-grid:
 	$(IR_GRID) --def $(IR_TOP_DEF) --slice-lef $(IR_SLICE_LEF) --slice-run $(IR_SLICE_RUN) \
@@ -46,3 +46,13 @@ ir-grid-cases:
 	done < $(IR_CASES)/cases.txt; \
 	echo "ir-grid cases: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# Drop study at the power that the kit's abstract SRAM model states, on the routed layout
+# The slice's power and drop run again with the kit's own SRAM Liberty, whose 4.0 mW comes on top of the 1.5 mW
+# of the sign-off configuration, and the top's grid check then takes that run's current.
+IR_KIT_RUN ?= build/signoff/acl_slice.kit_power
+
+ir-grid-kit-power:
+	signoff run signoff/acl_slice.toml -D sram_lib=$(KIT_LIB_DIR)/fakeram_256x$(SLOTS).lib --only power,ir \
+	  --out $(IR_KIT_RUN)
+	$(MAKE) ir-grid IR_SLICE_RUN=$(IR_KIT_RUN)/ir

@@ -2,6 +2,10 @@
 include = "signoff/acl_slice.limits.toml"
 design = "designs/acl_slice.json"
 
+# The SRAM's view without power; the kit's own Liberty serves a drop study at the abstract model's power
+[vars]
+sram_lib = "build/views_sram/fakeram_256x128.lib"
+
 # Routed layout
 [files]
 synth = "build/synth_acl_slice/acl_slice.v"
@@ -62,7 +66,7 @@ macro_mw.fakeram_256x128 = 1.5
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/sim/fakeram_256x128.sv"]
-lib = { slow = "build/views_sram/fakeram_256x128.lib", typical = "build/views_sram/fakeram_256x128.lib", fast = "build/views_sram/fakeram_256x128.lib" }
+lib = { slow = "$sram_lib", typical = "$sram_lib", fast = "$sram_lib" }
 
 # Scan chains are stitched in layout, so the functional bench holds scan_en at 0
 [[inserted]]
