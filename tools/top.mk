@@ -23,15 +23,8 @@ SLICE_LEF ?= $(SLICE_VIEWS)/acl_slice.lef
 SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/acl_slice_slow.lib
 SLICE_LIB_FAST ?= $(SLICE_VIEWS)/acl_slice_fast.lib
 
-# The top's synthesis and layout read the slow view with each lookup and update input's setup raised to the
-# floor, so that they hold the slice input budget; sign-off and the hand-off keep the slice's own views. The floor
-# follows from the specification's section Budgets, Slice ports.
-SLICE_LIB_FLOW ?= $(SLICE_VIEWS)/acl_slice_slow_budget.lib
-SLICE_BUDGET_FLOOR ?= 25
-SLICE_BUDGET_VIEW = python3 scripts/slice_budget_view.py --floor=$(SLICE_BUDGET_FLOOR) --least-pins 402
-
 # The kit's SS libraries, then the slice's view in place of the SRAM
-TOP_SYNTH_LIBS := $(filter-out %/fakeram_256x$(SLOTS).lib,$(SYNTH_LIBS)) $(SLICE_LIB_FLOW)
+TOP_SYNTH_LIBS := $(filter-out %/fakeram_256x$(SLOTS).lib,$(SYNTH_LIBS)) $(SLICE_LIB_SLOW)
 
 # Level checks
 # The equivalence check reads the top's RTL with the slice as a black box of the slice's own ports, written from
@@ -53,15 +46,14 @@ $(TOP_BOX): rtl/acl_slice.sv
 # The stock flow at four threads, with the slice's views
 # High effort took the worst path outside the slice chains from -52 to -5 ps at placement, for 4 s more.
 TOP_ORFS = $(call ORFS,goldfield_acl) NUM_CORES=$(TOP_THREADS) PNR_EFFORT=high SLICE_LEF=$(SLICE_LEF) \
-  SLICE_LIB_SLOW=$(SLICE_LIB_FLOW) SLICE_LIB_FAST=$(SLICE_LIB_FAST)
+  SLICE_LIB_SLOW=$(SLICE_LIB_SLOW) SLICE_LIB_FAST=$(SLICE_LIB_FAST)
 TOP_RESULTS = $(call RESULTS,goldfield_acl)
 TOP_LOGS = $(BUILD_DIR)/goldfield_acl/logs/asap7/goldfield_acl/base
 
 goldfield_acl-synth:
 	@mkdir -p $(TOP_SYNTH)
-	@$(SLICE_BUDGET_VIEW) --view $(SLICE_LIB_SLOW) --out $(SLICE_LIB_FLOW).new && mv $(SLICE_LIB_FLOW).new $(SLICE_LIB_FLOW)
 	@$(STAGE_RUN) goldfield_acl-synth $(TOP_SYNTH)/stamp $(TOP_SYNTH)/goldfield_acl.v \
-	  -- $(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(SLICE_LIB_FLOW) -- \
+	  -- $(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(SLICE_LIB_SLOW) -- \
 	  bash -o pipefail -c 'SYNTH_TOP=goldfield_acl SYNTH_OUT=$(TOP_SYNTH) SYNTH_THREADS=$(TOP_THREADS) \
 	    SYNTH_LIBS="$(TOP_SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	    SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_KEEP="$(TOP_KEEP)" \
@@ -70,7 +62,7 @@ goldfield_acl-synth:
 
 goldfield_acl-floorplan: goldfield_acl-synth
 	@$(STAGE_RUN) goldfield_acl-floorplan $(TOP_DIR)/floorplan.stamp $(TOP_RESULTS)/2_floorplan.odb \
-	  -- $(TOP_SYNTH)/goldfield_acl.v $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB_FLOW) $(SLICE_LIB_FAST) \
+	  -- $(TOP_SYNTH)/goldfield_acl.v $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
 	     $(wildcard flow/goldfield_acl/*) $(wildcard flow/common/*) -- \
 	  bash -o pipefail -c 'mkdir -p $(TOP_RESULTS) && \
 	    cp $(TOP_SYNTH)/goldfield_acl.v $(TOP_RESULTS)/1_2_yosys.v && \
@@ -204,16 +196,3 @@ goldfield_acl-early: goldfield_acl-place
 
 .PHONY: goldfield_acl-synth goldfield_acl-floorplan goldfield_acl-place goldfield_acl-cts goldfield_acl-grt \
   goldfield_acl-route goldfield_acl-final goldfield_acl-eco goldfield_acl-eco-round goldfield_acl-early
-
-# Show the budget view refusing a file that is no library and one that never closes
-slice-budget-view-cases: acl_slice-views
-	@failed=0; \
-	for name in not_a_library truncated; do \
-	  case $$name in \
-	    not_a_library) echo "cell (x) {}" > $(SLICE_VIEWS)/case_$$name.lib;; \
-	    truncated) head -n 4000 $(SLICE_LIB_SLOW) > $(SLICE_VIEWS)/case_$$name.lib;; \
-	  esac; \
-	  if $(SLICE_BUDGET_VIEW) --view $(SLICE_VIEWS)/case_$$name.lib --out $(SLICE_VIEWS)/case_$$name.out; then \
-	    echo "case $$name: FAIL (accepted)"; failed=1; else echo "case $$name: ok (refused)"; fi; \
-	done; \
-	exit $$failed
