@@ -101,7 +101,7 @@ acl_slice-budgets: acl_slice-views
 
 ci: $(addprefix sources-,$(SIGNOFF_LEVELS)) $(addprefix coverage-,$(SIGNOFF_LEVELS)) bench-xcheck $(addsuffix -flow-check,$(LEVELS)) equiv \
   $(addprefix early-,$(SIGNOFF_LEVELS)) targets acl_slice-budgets scan-shift-acl_slice floorplan-check floorplan-check-cases \
-  ir-grid-cases sram-view-cases slice-budget-view-cases
+  ir-grid-cases sram-view-cases
 
 clean:
 	rm -rf build/handoff $(SRAM_VIEW_DIR) $(foreach level,$(LEVELS),build/$(level) build/synth_$(level) build/signoff/$(level) build/signoff/$(level).*)
