@@ -709,7 +709,7 @@ and a 5 fF load, as at the top.
      - -20 ps
    * - ``scan_out``
      - 283.6 ps
-     - -65 ps
+     - -80 ps
    * - other outputs
      - 400 ps
      - -35 ps
@@ -767,8 +767,8 @@ and a drift of the stations' clock between layouts.
      - 50.6 ps
      - 23.7 ps
      - ``u_slice_0``, ``scan_out[0]`` (SS)
-     - -65 ps
-     - 14.4 ps
+     - -80 ps
+     - 29.4 ps
    * - other outputs, hold
      - 6.2 ps
      - -10.7 ps
@@ -803,7 +803,11 @@ derived at FF alone, which the ``scan_out`` ports miss at SS by 15.6 ps.
   that node, and their 5% derates take 31.8 ps. The capturing registers
   stand 4.3 ps after the slices' mean, and their hold time less the wire
   takes the other 14.5 ps of the 50.6 ps. At FF the same path needs
-  23.7 ps, so the budget of 65 ps is set by SS.
+  23.7 ps, so the budget is set by SS. The capturing registers' clock
+  also moves between layouts of the top: on the first layout around the
+  slice hardened to 65 ps (run top-route-26) the need was 67.9 ps, at
+  ``scan_out[2]`` of ``u_slice_0``. The budget of 80 ps keeps 12.1 ps
+  over that.
 
 The constraints name the register nearest the mean, and the timer then
 takes that register's late arrival for setup and its early arrival for
@@ -814,6 +818,14 @@ therefore moves the slack of the slice alone back to the mean before it
 compares it with the flat slack.
 
 Every slice must close inside these budgets in all eight placements.
+
+Sign-off times the top against the slices' own views, which leave the top
+whatever a slice's internal path does not use, so nothing in the top's
+own timing holds the input budget, and only the flat budget table judges
+it. A copy of the slow view with every lookup and update input's setup
+raised to 25 ps, read by the top's synthesis and layout alone, held every
+port within its budget, but the top then missed setup inside the west
+station (run top-route-30, runs/slice_budget_table.rst).
 
 The unshared clock is longest for slices 2, 3, 6 and 7, whose tree meets
 the stations' only at the spine's repeater: 565 to 605 ps at FF and 680
