@@ -605,3 +605,89 @@ and 424.5 in release 1.0), and the integration notes give the new
 latencies. In flat timing the sequencer ports agree with the top timed
 alone within 1.0 ps, and the outputs keep +71.4 ps of setup at SS and
 +28.8 ps of hold at FF.
+
+Release 1.2: SRAM power
+-----------------------
+
+The specification's drop budget counts every SRAM at 1.5 mW. Sign-off
+counted each at 5.5 mW: ``power.macro_mw`` adds its 1.5 mW to the power
+that the SRAM's Liberty states, and the kit's abstract model states about
+4.0 mW (3.8 mW internal, 0.13 mW leakage). The slice's power check of
+release 1.1 read:
+
+.. code-block:: text
+
+   power_mw 160.761   macro_power_mw 143.523   (26 SRAMs, 5.52 mW each)
+
+Every drop figure up to release 1.1 rests on that current, 3.7 times what
+the requirements fix for the SRAMs. The slice's configuration now reads,
+at every corner, a view of the SRAM that make writes from the kit's
+Liberty with every timing arc and table and without its power groups
+(scripts/sram_view.py, which checks the view token by token against the
+kit's file and refuses six faulty copies in CI). The slack of the slice's
+sign-off was the same to the last digit with either view. In the release
+1.2 run the slice reads:
+
+.. code-block:: text
+
+   power_mw 58.797   macro_power_mw 41.525   (39.0 mW for the SRAMs, 2.5 mW on their output nets)
+   clock 7.700   sequential 6.615   combinational 2.956
+
+The top takes each slice at its own run's 58.8 mW, and sign-off's own
+drop check at the top then passes: 1.44% on VDD and 1.53% on VSS, against
+3.93% and 4.16% in release 1.1. Its 'tool:' row came off signoff/pending,
+since nothing failed under it. The project's grid check reads
+1.178% and 1.177% for the top's part (0.755% and 1.011% in all), against
+1.569% and 1.973% (1.570% and 2.447%) in release 1.1. At the kit model's
+power, on the same layout (run ir-kit-1), it reads 1.459% on VDD and 1.974% on VSS for the top's part, and 1.533% and 2.389% in all.
+
+Release 1.2: the slice port budgets
+-----------------------------------
+
+The slice's hold budgets had been derived at FF alone, and release 1.1
+missed ``scan_out[0]`` of two slices at SS by 15.6 ps. The budgets are
+now derived at each corner from the flat table's worst margin of each port
+group (run budget-table-4), and the scan outputs take a hold budget of
+their own, first 65 ps and then 80 ps once a new layout of the top needed
+67.9 ps (runs/slice_budget_table.rst). The slice was hardened to it and
+passes its whole sign-off.
+
+The scan outputs now keep their budgets in every placement. The new
+layouts of the top showed a second fault of the same kind: the top's flow
+and sign-off time the stations' paths into a slice against the slice's
+own view, so nothing holds them to the 400 ps input budget, and how much
+of it they take changes from one layout to the next (a margin of 14.3 ps
+in release 1.1, -20.9 ps in top-route-26). A budget view of the slice for
+the top's flow closed the table (17.9 ps at least) but cost the top its
+setup inside the west station, and was reverted. In the release 1.2 run the scan
+outputs keep 28.9 ps or more at SS and 46.6 ps at FF, and 33 lookup and
+update inputs of u_slice_0 to u_slice_3 miss their setup budget at SS by
+up to 26.3 ps (``cmp_dst_prefix[61]`` of u_slice_3, flat slack 23.2 ps).
+The table stays open in signoff/pending.
+
+Release 1.2: slack, SLVT and the ECO
+------------------------------------
+
+The ECO ran its three rounds on the new slice's layout of the top:
+
+.. code-block:: text
+
+   round  as routed                                          planned
+   1      port registers within 14.7 ps of the mean,         27.7 ps, worst input 2.4 ps;
+          worst input margin -15.4 ps; taps 9.3 ps apart     2 tap buffers swapped (4.8 ps);
+                                                             425 cells to LVT, SLVT 33.0% to 30.7%
+   2      27.9 ps, worst input 1.3 ps, taps 4.9 ps apart     29.9 ps, worst input 4.5 ps
+   3      30.0 ps, worst input 1.7 ps, taps 4.9 ps apart     30.0 ps, worst input 1.6 ps
+
+Sign-off's slack and clocks then pass at every corner in both modes:
+setup +4.8 ps at SS, hold +2.6 ps at TT, +5.8 ps at SS and +5.5 ps at
+FF, and the port registers within 24.7, 20.1 and 30.0 ps of the mean at
+SS, TT and FF against 35.45 ps. The recovery to LVT stopped at 425 cells:
+its batches of cells with 150 ps of setup each moved the worst path,
+which stood at 3.5 ps, by more than the half picosecond that it allows.
+The top therefore stands at 30.7% SLVT against the specification's 28%.
+The clock report finds the SRAM clock pins 27.3 ps ahead of the slices'
+mean flop at FF on sign-off's parasitics, against 30.4 ps in release 1.1
+and the specification's 30 ps; the slice's own report reads 35.5 ps on
+the router's extraction, and the slice's sign-off holds every SRAM input.
+Both stand open.

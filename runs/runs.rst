@@ -828,3 +828,135 @@ rows (among them 01705db, d465ca6 and e433aba) are not in this history.
      - n/a
      - n/a
      - slice_budget_table.rst
+   * - budget-table-4
+     - 3ede754
+     - both
+     - flat sta at SS and FF (functional) on the release 1.1 netlists and sign-off parasitics, every port's margin written: only the scan outputs miss (SS, -15.6 ps); every other port group keeps 14.3 ps or more at both corners; input for the budgets derived by corner
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - slice_budget_table.rst
+   * - slice-route-27
+     - 0cdecf1
+     - acl_slice
+     - routed, hardened to the scan outputs' hold budget of 65 ps; sign-off timing alone: setup +23.1 ps, hold +3.5 ps
+     - +23.1
+     - 0
+     - +6.8 (FF, router)
+     - n/a
+     - 0 (router)
+     - n/a
+     - slice_budget_table.rst
+   * - top-route-26
+     - 0cdecf1
+     - goldfield_acl
+     - routed with the ECO around slice-route-27: sign-off slack and clocks pass after round 2; flat table misses 75 ports at SS, input setup up to -20.9 ps (u_slice_7 cmp_dst_prefix[35]) and scan_out[2] hold -2.9 ps (u_slice_0); taps 297.0 to 300.9 ps at SS, stations 15.8 ps after the slices' mean
+     - +3.2 (ECO inputs)
+     - n/a
+     - n/a
+     - n/a
+     - 0 (router)
+     - 18,217
+     - slice_budget_table.rst
+   * - top-route-27
+     - 0cdecf1
+     - goldfield_acl
+     - as top-route-26 with the top's registers aimed 15 ps earlier and a flow-only set_max_delay of 985 ps to every slice input: the flow's setup repair was taken back (RSZ-9487), SLVT 9.2%, and the ECO ended 7.3 ps short at the sequencer inputs; dropped
+     - -6.2 (ECO)
+     - n/a
+     - n/a
+     - n/a
+     - 0 (router)
+     - 18,030
+     - slice_budget_table.rst
+   * - slice-route-28
+     - cb29750
+     - acl_slice
+     - routed, hardened to the scan outputs' hold budget of 80 ps; sign-off timing alone: setup +17.9 ps, hold +4.3 ps
+     - +17.9
+     - 0
+     - +5.2 (FF, router)
+     - n/a
+     - 0 (router)
+     - n/a
+     - slice_budget_table.rst
+   * - top-route-28
+     - cb29750
+     - goldfield_acl
+     - around slice-route-28 with the set_max_delay of top-route-27 at the old aim: sign-off setup -140.1 ps from u_station_east to u_slice_5 cmp_dst_prefix[11], 1,365 endpoints, behind LVT and RVT drivers that the flow's repair left; the bound dropped
+     - -140.1
+     - -62,510
+     - n/a
+     - n/a
+     - 0 (router)
+     - 18,676
+     - slice_budget_table.rst
+   * - top-route-29
+     - 5bfa9e5
+     - goldfield_acl
+     - around slice-route-28 with the slice budget view (input setup at least 25 ps) read by the top's synthesis and layout: the ECO's recovery took no cell (SLVT 35.5%) and round 3 missed setup by 21.0 ps inside u_station_west
+     - -21.0
+     - n/a
+     - n/a
+     - n/a
+     - 0 (router)
+     - 18,463
+     - slice_budget_table.rst
+   * - top-route-30
+     - 5bfa9e5
+     - goldfield_acl
+     - as top-route-29 with the recovery's 0.5 ps allowance (1,938 cells to LVT, 25.0%): every slice port within its budgets (17.9 ps at least, flat), but sign-off setup -35.5 ps inside u_station_west between two column branches; the budget view reverted
+     - -35.5
+     - n/a
+     - n/a
+     - n/a
+     - 0 (router)
+     - 18,463
+     - slice_budget_table.rst
+   * - top-route-31
+     - c982954
+     - goldfield_acl
+     - around slice-route-28 with the slice's own views: sign-off slack and clocks pass after rounds 2 and 3 (inputs +1.7 ps planned); the recovery took 425 cells, SLVT 30.7%; flat table: 33 lookup and update inputs of u_slice_0 to u_slice_3 short at SS, -26.3 ps at worst; the layout that release 1.2 reproduced
+     - +1.7 (ECO inputs)
+     - n/a
+     - n/a
+     - n/a
+     - 0 (router)
+     - 18,592
+     - slice_budget_table.rst
+   * - release 1.2
+     - cb09e25
+     - both
+     - make signoff SIGNOFF_ARGS=--record from a clean checkout with an empty build folder and HOME (92 min, a CI run beside it): acl_slice SIGNOFF PASS (28 checks, 58.8 mW with each SRAM at 1.5 mW); goldfield_acl SIGNOFF PASS (29 checks, ir 1.44% VDD and 1.53% VSS, 483.1 mW); own checks: grid (1.178%, 1.177%), H-tree report, scan shift (4 of 4, 36 of 36), floorplan (46), slice budget check (5) and flat timing pass; the slice budget table misses 33 inputs of u_slice_0 to u_slice_3 at SS (-26.3 ps at worst), the clock report the SRAM lead (27.3 ps at FF against 30) and the sequencer table its 1.0 ps gap
+     - +4.8 (sign-off)
+     - 0
+     - +2.6 (sign-off)
+     - n/a
+     - pass
+     - 18,591
+     - README; closure.rst; runs/signoff.csv; release_1_2_slice_budgets.txt; release_1_2_sequencer_ports.txt; htree_stages_1_2.txt; htree_report_1_2.rst
+   * - release 1.2 hand-off
+     - cb09e25
+     - both
+     - make handoff in the release 1.2 checkout: 33 views, 870.9 MB, with a manifest
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - handoff_1_2.rst
+   * - ir-kit-1
+     - cb09e25
+     - both
+     - make ir-grid-kit-power in the release 1.2 checkout: the slice's power and drop with the kit's own SRAM Liberty (5.5 mW for each SRAM): 160.8 mW, 0.41%; the top's grid check with that current: 1.459% VDD and 1.974% VSS for the top's part, 1.533% and 2.389% in all
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - closure.rst; integration notes

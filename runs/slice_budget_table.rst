@@ -279,8 +279,62 @@ Only the scan outputs miss, and only at SS. Every other group keeps at
 least 14.3 ps at every corner. The top's need is the budget less the
 margin: the scan outputs must hold for 35 + 15.6 = 50.6 ps at SS and
 23.7 ps at FF, and the other outputs for 6.2 ps at SS. The scan outputs
-therefore take a hold budget of their own, -65 ps in both modes, which
-keeps 14.4 ps for the extraction difference and a drift of the capturing
+therefore took a hold budget of their own, -65 ps in both modes, which
+kept 14.4 ps for the extraction difference and a drift of the capturing
 registers' clock. The specification's section Budgets, Slice ports gives
-the derivation by corner. The slice was hardened again to it (run
-slice-route-27).
+the derivation by corner.
+
+Hardening the slice again
+-------------------------
+
+The slice hardened to -65 ps (slice-route-27) meets every budget alone
+(sign-off timing: setup +23.1 ps, hold +3.5 ps). Its hold repair took
+2.07% of the cell area. Around it the top was laid out again with the ECO
+(top-route-26), and sign-off's slack and clocks passed, but the flat table
+missed 75 ports at SS:
+
+.. code-block:: text
+
+   worst func ss u_slice_7 in_setup -20.9 cmp_dst_prefix[35] 39.3
+   worst func ss u_slice_1 in_setup -20.7 cmp_dst_prefix[4] 44.4
+   worst func ss u_slice_0 out_hold -2.9 scan_out[2] 130.1
+
+The layout had moved. The taps came out 297.0 to 300.9 ps at SS, 8 to 11
+ps earlier than in release 1.1, because the ECO's tap balance swapped
+only four tap buffers this time. The stations stood 15.8 ps after the
+slices' mean (27.7 ps in the west), against 7.3 ps in release 1.1, and
+the path from ``u_station_east`` to ``cmp_dst_prefix[35]`` of
+``u_slice_7`` took 43.6 ps more than before, while the slice's own part
+of it took 10 ps less. Nothing in the top's timing holds the slice input
+budget: sign-off and the flow time the top against the slice's own view,
+so the top's repair stops wherever the slice's internal path leaves room.
+
+What was tried, in order:
+
+* The top's registers aimed 15 ps earlier and a flow-only
+  ``set_max_delay`` of 985 ps to every lookup and update input of every
+  slice (top-route-27). The flow's setup repair could not meet the bound
+  and took its own changes back (RSZ-9487), so the top came out at 9.2%
+  SLVT, and the ECO ended 7.3 ps short at the sequencer inputs.
+* The scan outputs' budget raised to -80 ps, the slice hardened again
+  (slice-route-28, setup +17.9 ps, hold +4.3 ps alone), with the bound at
+  the old aim (top-route-28). Sign-off setup then missed by 140.1 ps at
+  1,365 endpoints, from the stations into the slices, behind LVT and RVT
+  drivers that the flow had left. The bound was dropped.
+* A copy of the slice's slow view with the setup of every lookup and
+  update input raised to 25 ps, read only by the top's synthesis and
+  layout (top-route-29 and top-route-30). The flow then repaired those
+  paths (-109.0 ps before the repair at the clock tree step, +10.0 ps
+  after), and every port of every slice was within its budgets at SS
+  and FF, the least margin 17.9 ps (``scan_out[1]`` of ``u_slice_0``
+  at SS) and the least input setup margin 35.9 ps. But the ECO's third
+  round left a setup miss of 35.5 ps inside ``u_station_west``, from
+  ``g_arrived[1].priority_held[0]`` on the branch of column west 0 to
+  ``rule_priority[9]`` on that of column west 1, whose clocks stood 135
+  ps apart at SS. That path was not taken apart, and the view was
+  reverted.
+
+Release 1.2 is therefore made with the slice's own views and the scan
+output budget of -80 ps (top-route-31): sign-off's slack and clocks pass
+after the ECO's second and third rounds. Its table is in the release
+record.
