@@ -74,25 +74,25 @@ the same latency from ``clk`` at every corner:
      - Latency from ``clk`` to the mean register (ps)
      - Port registers' worst distance from it (ps)
    * - SS
-     - 600.6
-     - 29.0
+     - 600.4
+     - 24.7
    * - TT
-     - 482.8
-     - 15.6
+     - 480.7
+     - 20.1
    * - FF
-     - 419.2
-     - 27.2
+     - 416.2
+     - 30.0
 
 The figures come from sign-off's timing of the routed block on its own
-parasitics (the release 1.1 run; release 1.0 gave 614.9, 491.1 and 424.5
-ps, and the H-tree and the ECO of release 1.1 moved the mean), against a
+parasitics (the release 1.2 run; release 1.1 gave 600.6, 482.8 and 419.2
+ps, and release 1.0 614.9, 491.1 and 424.5 ps), against a
 limit of 35.45 ps (5% of the period). The block reaches them by an ECO on
 sign-off's parasitics after routing, which moves the port registers'
 clock chains; a later change to the block's top level moves them again.
 Any difference in the sequencer's latency comes out of the 248 ps when
 the sequencer's clock is earlier, and out of the hold margin when it is
-later. At the sequencer inputs the block keeps only 4.5 ps of setup at SS
-and 4.3 ps of hold at TT, because the 5% derate on both clock paths, with no
+later. At the sequencer inputs the block keeps only 4.8 ps of setup at SS
+and 2.6 ps of hold at TT, because the 5% derate on both clock paths, with no
 common path credited, leaves 5 to 12 ps between setup and hold there: the
 sequencer's latency must match these figures to a few picoseconds, or the
 derate must be met by a common clock point that the analysis credits.
@@ -212,37 +212,45 @@ limit must be checked again with it. The feed points are listed in the
 top's sign-off configuration, written by ``make bump-sources`` from the
 die size.
 
-.. list-table::
+.. list-table:: Power at TT, each SRAM at the specification's 1.5 mW (release 1.2 run)
    :header-rows: 1
 
    * - Load
-     - Power at TT
+     - SRAMs (estimate)
+     - Logic
+     - Power
      - Current at 0.7 V
-     - Run
-   * - One slice, SRAMs included
-     - 160.7 mW
-     - 229.5 mA
-     - slice-signoff-4
+   * - One slice
+     - 39.0 mW
+     - 19.8 mW (2.5 mW of it on the SRAMs' output nets)
+     - 58.8 mW
+     - 84.0 mA
    * - The top's own cells
-     - 12.5 mW
-     - 17.8 mA
-     - the top's power check on the release layout (top-eco-1)
+     - none
+     - 12.8 mW
+     - 12.8 mW
+     - 18.2 mA
    * - The whole block
-     - about 1,298 mW
-     - about 1.85 A
-     - sum of the above
+     - 312 mW
+     - 171.1 mW
+     - 483.1 mW
+     - 0.69 A
+
+The SRAM figures are estimates: the specification assumes 1.5 mW for each
+SRAM, and the kit's SRAM view is a typical-only abstract model. That
+model states about 4.0 mW for each SRAM. Counted at that power as well
+(5.5 mW for each SRAM, run ir-kit-1), a slice draws 160.8 mW and the whole block
+about 1,299 mW, which is the figure that every drop result up to
+release 1.1 rests on.
 
 The 3% static drop is split as 1% inside a slice and 2% in the top's
-grid. A slice drops 0.40% on VDD and 0.47% on VSS on its own
-(slice-signoff-4). The top's part is judged by the project's own grid
-check (``make ir-grid``), which loads each slice over its own pin feeds.
-On the delivered layout (release 1.1) it reads 1.569% on VDD and 1.973%
-on VSS for the top's part, and 1.570% and 2.447% in all, so the 2% share
-and the 3% total are met. The VSS figure's worst point is the south-west
-slice's ground pins, 43 um from the nearest ground bump; the VDD figure's
-is a clock buffer at the spine. The sign-off command's own drop check,
-which loads each slice at the middle of its pin shapes, reads 3.93% and
-4.16% and stands open (section Open items).
+grid. A slice drops 0.41% on its own (release 1.2 run). On the delivered
+layout (release 1.2) the sign-off command's drop check reads 1.44% on VDD
+and 1.53% on VSS for the top, and the project's own grid check (``make
+ir-grid``), which loads each slice over its own pin feeds, reads
+1.178% on VDD and 1.177% on VSS for the top's part and 0.755% and 1.011% in all,
+so the 2% share and the 3% total are met. At the kit model's SRAM power
+the grid check reads 1.459% on VDD and 1.974% on VSS for the top's part, and 1.533% and 2.389% in all (run ir-kit-1).
 
 Hand-off views
 --------------
@@ -290,19 +298,18 @@ slew and port skew are met at every corner in both modes on sign-off's
 parasitics, and the block's DRC finds no rule broken beyond those that
 the kit's own blocks break too (the README names the run).
 
-* The sequencer inputs keep only 4.5 ps of setup at SS and 4.3 ps of
-  hold at TT, in a window that the derate on both clock paths leaves 5 to
-  12 ps wide. The sequencer's clock latency must match the section
-  Sequencer clock latency to a few picoseconds.
-* The sign-off command's drop check reads 3.93% on VDD and 4.16% on VSS
-  against the top's 2%, because it feeds each slice's current into the
-  middle of the slice's supply pin shapes. The project's own grid check,
-  with each slice's current spread over its pins, reads 1.569% and 1.973%
-  for the top's part and 1.570% and 2.447% in all, with the bump grid of
-  the section Power; the VSS figure leaves 0.19 mV at the south-west
-  slice's ground pins.
+* The sequencer inputs keep only 4.8 ps of setup at SS and 2.6 ps of
+  hold at TT (release 1.2), in a window that the derate on both clock
+  paths leaves 5 to 12 ps wide. The sequencer's clock latency must match
+  the section Sequencer clock latency to a few picoseconds.
 * The project's table of each slice against the slice port budgets finds
-  ``scan_out[0]`` of slices 0 and 1 15.6 and 15.4 ps short of its hold
-  budget margin at SS, with 129.5 ps of flat hold slack: the budget was
-  derived at FF, and the derate over the unshared clock of the scan
-  pipeline registers is larger at SS (runs/slice_budget_table.rst).
+  33 lookup and update inputs of slices 0 to 3 up to 26.3 ps short of
+  their 400 ps setup budget at SS, with positive flat slack. Inside the
+  block every path meets timing; the miss only means that the top takes
+  more of those paths than the slices' budget allows
+  (runs/slice_budget_table.rst).
+* On sign-off's parasitics the slices' SRAM clock pins lead their flops
+  by 27.3 ps at FF against the 30 ps that the specification asks, and
+  the slice's sign-off holds every SRAM input.
+* The top has 30.7% SLVT cells against the specification's 28%, which
+  raises leakage above what the specification planned.

@@ -567,13 +567,31 @@ slices' M6, and an M8 and M9 mesh with two straps of each rail in every
 The static IR drop limit of 3% per rail is shared as 1% inside a slice and
 2% at the top, because a slice's drop adds to that of the top grid that
 feeds it. Of the nominal 0.7 V that is 7 mV and 14 mV. Every SRAM is
-counted at 1.5 mW, so the macros draw 39 mW (56 mA) in each slice and 312
-mW (446 mA) in all. With the logic, a slice draws 160.7 mW (229.5 mA) at
-TT (run slice-signoff-4), and the whole block about 1.3 W. A slice drops
-0.40% on VDD and 0.47% on VSS inside its share. The top's part is
-judged by the project's grid check, which loads each slice over its own
-pin feeds, because sign-off's check loads each slice at the centres of
-its pin shapes.
+counted at 1.5 mW in all, as the drop budget assumes, so the macros draw
+39 mW (56 mA) in each slice and 312 mW (446 mA) in all. The kit's SRAM
+view is a typical-only abstract model whose own power (about 4.0 mW an
+SRAM) is no measured SRAM's, so sign-off reads a copy of it with its
+timing and without its power, and adds the 1.5 mW. Both SRAM figures are
+estimates.
+
+.. list-table:: Power of one slice at TT (release 1.2 run)
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - 26 SRAMs at 1.5 mW (estimate)
+     - 39.0 mW
+   * - switching of the nets that the SRAMs drive
+     - 2.5 mW
+   * - logic (clock 7.7, sequential 6.6, combinational 3.0 mW)
+     - 17.3 mW
+   * - slice
+     - 58.8 mW (84.0 mA)
+
+The integration notes give the whole block at this power and at the kit
+model's. A slice drops 0.41% inside its share. The top's part is judged
+by sign-off's drop check and by the project's grid check, which loads each
+slice over its own pin feeds.
 
 Test and power structures
 -------------------------
