@@ -42,7 +42,7 @@ endif
 SIGNOFF_DIR ?= signoff
 early_input = $(if $(filter $(1),$(LEVELS)),build/$(1)/$(1)_placed.def,build/synth_$(1)/$(1).v)
 
-.PHONY: synth floorplan place equiv targets signoff ci clean acl_slice-budgets picture bump-sources own-checks own-timing-checks \
+.PHONY: synth floorplan place equiv targets signoff ci clean acl_slice-budgets picture bump-sources own-checks own-timing-checks vt-share vt-share-cases \
   floorplan-check-routed
 synth: $(addsuffix -synth,$(LEVELS))
 floorplan: $(addsuffix -floorplan,$(LEVELS))
@@ -66,7 +66,7 @@ SIGNOFF_SPEFS = TOP_SPEF_SS=build/signoff/goldfield_acl/parasitics/SS.spef TOP_S
   SLICE_SPEF_SS=build/signoff/acl_slice/parasitics/SS.spef SLICE_SPEF_FF=build/signoff/acl_slice/parasitics/FF.spef
 
 # Each check is a prerequisite of its own, so that make -k runs every one of them whatever another gives
-own-checks: goldfield_acl-final acl_slice-budgets scan-shift-acl_slice scan-shift-goldfield_acl floorplan-check-routed ir-grid \
+own-checks: goldfield_acl-final acl_slice-budgets scan-shift-acl_slice scan-shift-goldfield_acl floorplan-check-routed ir-grid vt-share \
   own-timing-checks
 
 own-timing-checks: goldfield_acl-final
@@ -105,3 +105,22 @@ ci: $(addprefix sources-,$(SIGNOFF_LEVELS)) $(addprefix coverage-,$(SIGNOFF_LEVE
 
 clean:
 	rm -rf build/handoff $(SRAM_VIEW_DIR) $(foreach level,$(LEVELS),build/$(level) build/synth_$(level) build/signoff/$(level) build/signoff/$(level).*)
+
+# SLVT share of each routed level, which the specification holds to 28% at each level
+VT_SHARE = python3 scripts/check_vt_share.py --limit 28
+vt-share: goldfield_acl-final
+	@failed=0; \
+	$(VT_SHARE) --def build/acl_slice/results/asap7/acl_slice/base/6_final.def --macros fakeram_256x$(SLOTS) || failed=1; \
+	$(VT_SHARE) --def build/goldfield_acl/results/asap7/goldfield_acl/base/6_final.def --macros acl_slice || failed=1; \
+	exit $$failed
+
+# Show the share check refusing a cut DEF and a share over its limit
+vt-share-cases: acl_slice-final
+	@mkdir -p build/vt_share_cases; failed=0; \
+	head -c 2000 build/acl_slice/results/asap7/acl_slice/base/6_final.def > build/vt_share_cases/cut.def; \
+	if python3 scripts/check_vt_share.py --def build/vt_share_cases/cut.def --limit 28; then \
+	  echo "case cut: FAIL (accepted)"; failed=1; else echo "case cut: ok (refused)"; fi; \
+	if python3 scripts/check_vt_share.py --def build/acl_slice/results/asap7/acl_slice/base/6_final.def \
+	  --macros fakeram_256x$(SLOTS) --limit 10; then echo "case over_limit: FAIL (accepted)"; failed=1; \
+	else echo "case over_limit: ok (refused)"; fi; \
+	exit $$failed
