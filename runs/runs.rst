@@ -960,3 +960,14 @@ rows (among them 01705db, d465ca6 and e433aba) are not in this history.
      - n/a
      - n/a
      - closure.rst; integration notes
+   * - vt-share-1
+     - ebdc27a
+     - both
+     - make vt-share and make vt-share-cases on the release 1.2 layouts (check added after the run): slice 5,066 of 40,210 cells SLVT (12.6%, pass), top 5,645 of 18,591 (30.4%, fail against 28%); a cut DEF and a 10% limit refused
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - README
