@@ -132,6 +132,12 @@ export HOLD_SLACK_MARGIN = 10
 # The tree's upper nets go on M6 and M7 above the spine and the middle channel. M6 is the slices' top layer, so
 # over a slice only M7 is free to the top.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+# No repair on the global routes. Their estimate put the stations' paths into the slices 194 ps short at SS, once
+# its own repair had buffered 1,585 nets over the slices for their edges, and the repair then resized 5,164 cells,
+# 1,784 of them to a faster flavor: the top went from 23.2% SLVT after the tree to 31.8%, with 2,467 cells more,
+# while those cells kept 50 to 150 ps of setup at SS on sign-off's parasitics (release 1.2). The routed repair
+# (repair_route.tcl) times extracted wires and repairs what they show.
+export SKIP_INCREMENTAL_REPAIR = 1
 export CLOCK_LAYERS = M6-M7
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/repair_route.tcl
 export ROUTED_SETUP_MARGIN = 5
