@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Plan the clock side of the routed top's ECO from eco_clock.tcl's and eco_ports.tcl's files.
 
-Each chain of delay cells above a group of port registers can have cells swapped to another flavor or taken out.
+Each chain of delay cells above a group of port registers alone can have cells swapped to another flavor or taken out.
 The planner moves the chains, on a linear model of their measured steps, so that
   - every port register stands within --skew-aim ps of the mean of every register at every corner, and
   - every core-clock input can still be placed in its window by eco_ports' choices of flavors: for each input,
@@ -125,7 +125,17 @@ def main():
         if cell not in cells:
             fail(f"no steps of chain cell {cell}")
         chains.setdefault(tuple(members), []).append(cell)
-    knobs = [(members, sorted(group)) for members, group in chains.items() if is_port[list(members)].any()]
+    # Only a chain whose registers are all port registers is moved. The plan sees the timing of the ports alone,
+    # and a chain that also clocks other registers would move those registers against the rest of their clock
+    # without a check of their paths: moves of two branches of the west station that also clock scan pipeline
+    # flops put its registers 135 ps apart and broke setup inside it (run top-route-30). Port registers under
+    # such a chain keep their clock as built, and only their inputs' flavors are chosen.
+    knobs = [(members, sorted(group)) for members, group in chains.items() if is_port[list(members)].all()]
+    shared = [(members, group) for members, group in chains.items()
+              if is_port[list(members)].any() and not is_port[list(members)].all()]
+    for members, group in sorted(shared, key=lambda item: sorted(item[1])[0]):
+        print(f"eco plan: chain of {len(group)} cells over {len(members)} registers "
+              f"({int(is_port[list(members)].sum())} on ports), first {sorted(group)[0]}: kept, as it clocks other registers")
 
     # A chain's setting is the count of its cells that end at each flavor and out. Cells that already hold a
     # flavor keep it first; each other cell moves by its own measured step.
