@@ -1,16 +1,21 @@
 # Take logic cells off SLVT where setup allows, on sign-off's parasitics at SS
 
-# The specification holds each level to 28% SLVT cells. The top came out of
-# routing at 37% (run top-route-13), since synthesis and the repairs pick the
-# fastest flavor, while most of the top's paths keep over 150 ps of setup at
-# SS. A swap to LVT keeps the footprint and every wire, and a slower cell can
-# only help hold. Cells of the clock network, the core-clock inputs' paths
-# (placed by eco_plan.py), the scan enable tree and any cell with no timed
-# path in the functional mode are left as they are. The rest are swapped from
-# the one with the most setup slack down, in batches, while the worst setup
-# slack of the layout stays at or above ECO_RECOVER_WNS ps and the slack of
-# every swapped cell was at least ECO_RECOVER_SLACK ps, until the level is at
-# ECO_RECOVER_PCT percent. Writes the swaps to ECO_OUT/recover.swaps.
+# The specification holds each level to 28% SLVT cells. Cells of the clock
+# network, the scan enable tree, any cell with no timed path in the
+# functional mode, and the whole cone of the core-clock inputs (every cell
+# between those ports and their registers, and so every load of its nets)
+# are left as they are. The rest are swapped to LVT from the one with the most
+# setup slack down, in batches, while the level is above ECO_RECOVER_PCT
+# percent. Every swapped cell had at least ECO_RECOVER_SLACK ps of setup. A
+# batch is taken back if the inputs' cone lost any slack (0.1 ps for the
+# timer's rounding) or if the worst path elsewhere fell below
+# ECO_RECOVER_WNS ps, or below its own slack before the recovery where that
+# was less. The inputs' cone holds the level's worst path, which stood at a
+# few picoseconds; in release 1.2 a half picosecond allowed on the worst path
+# of the whole level stopped the recovery after 425 cells, on moves of
+# paths that kept far more. A swap to LVT keeps the footprint and every
+# wire, and a slower cell can only help hold. Writes the swaps to
+# ECO_OUT/recover.swaps.
 
 source [file join [file dirname [info script]] eco_load.tcl]
 set out [eco_setting ECO_OUT]
@@ -39,24 +44,33 @@ set need [expr {$slvt - int(floor($aim * $cells / 100.0))}]
 puts [format "eco recover: %d cells, %d SLVT (%.1f%%), %d to take off for %.1f%%" $cells $slvt \
   [expr {100.0 * $slvt / $cells}] [expr {max(0, $need)}] $aim]
 
-# Cells on the inputs' paths
+# The inputs' cone: every combinational cell from the core-clock inputs to the first registers, which holds
+# every load of the cone's nets
 set kept {}
-set nets [lmap port [get_ports [eco_setting ECO_PORT_INPUTS]] {get_nets -of_objects $port}]
-for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+set inputs [get_ports [eco_setting ECO_PORT_INPUTS]]
+set nets [lmap port $inputs {get_nets -of_objects $port}]
+set seen {}
+while {[llength $nets]} {
   set next {}
   foreach net $nets {
+    if {[dict exists $seen [get_full_name $net]]} {
+      continue
+    }
+    dict set seen [get_full_name $net] 1
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
       set cell [get_cells -of_objects $pin]
-      if {[regexp {^(BUF|HB|INV)} [get_property $cell ref_name]]} {
-        dict set kept [get_full_name $cell] 1
-        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-          lappend next [get_nets -of_objects $output]
-        }
+      if {[get_property $cell is_sequential] || [get_property $cell is_macro]} {
+        continue
+      }
+      dict set kept [get_full_name $cell] 1
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend next [get_nets -of_objects $output]
       }
     }
   }
   set nets $next
 }
+puts "eco recover: [dict size $kept] cells in the cone of [llength $inputs] inputs are kept"
 
 # Candidates with their worst setup slack
 set candidates {}
@@ -90,18 +104,24 @@ foreach inst [$block getInsts] {
 set candidates [lsort -real -decreasing -index 1 $candidates]
 puts "eco recover: [llength $candidates] SLVT cells with at least $least_slack ps of setup at SS"
 
-proc wns {} {
-  set paths [find_timing_paths -path_delay max -group_path_count 1]
+# The worst setup slack of the paths from the inputs, and of every path launched by a register
+proc worst {args} {
   set worst 1e9
-  foreach path $paths {
+  foreach path [find_timing_paths -path_delay max -group_path_count 1 {*}$args] {
     set worst [expr {min($worst, [get_property $path slack])}]
   }
   return $worst
 }
-# Allow the worst path half a picosecond, because a swapped cell's pin capacitance differs slightly from its
-# twin's, and a batch that only loads the worst path's side branches would otherwise be taken back whole
+proc wns {} {
+  worst
+}
+set start_inputs [worst -from $inputs]
+set start_other [worst -from [all_registers -clock_pins]]
 set start_wns [wns]
-set floor [expr {min($start_wns, $least_wns) - 0.5}]
+set floor_inputs [expr {$start_inputs - 0.1}]
+set floor_other [expr {min($start_other, $least_wns)}]
+puts [format "eco recover: inputs' paths at %.1f ps, paths from registers at %.1f ps, kept at %.1f and %.1f ps" \
+  $start_inputs $start_other $floor_inputs $floor_other]
 set swaps {}
 set batch 400
 set index 0
@@ -112,8 +132,7 @@ while {$need > 0 && $index < [llength $candidates] && $batch >= 25} {
     set master [[[$block findInst $name] getMaster] getName]
     eco_swap $name [string range $master 0 end-2]L
   }
-  set now [wns]
-  if {$now < $floor} {
+  if {[worst -from $inputs] < $floor_inputs || [worst -from [all_registers -clock_pins]] < $floor_other} {
     foreach item $group {
       set name [lindex $item 0]
       set master [[[$block findInst $name] getMaster] getName]
