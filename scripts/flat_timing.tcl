@@ -191,6 +191,10 @@ if {$alone && [setting FLAT_SIGNOFF_MODE yes] eq "yes"} {
 # The top's constraints count them from the mean clock arrival of the top's registers, since the top is timed
 # against the slices' views. Flat, that mean would take in every slice register as well. The cells behind each
 # slice's clock pin are disabled while the constraints are read, and enabled again after.
+# With the views, this timer takes each slice's clock pin for a register, since the view has setup and hold
+# checks on it, and the mean then moved 0.9 ps early at SS (release 1.2), where sign-off, which leaves macros
+# out, took the same register as flat timing. The tap that drives each slice's clock pin, and nothing else, is
+# disabled instead.
 set clock [setting FLAT_PORT_CLOCK clk]
 set clock_pin [setting SLICE_CLOCK_PIN clk]
 set slice_roots {}
@@ -200,6 +204,17 @@ if {!$alone && !$views} {
     }
     if {[llength $slice_roots] < [llength $slices]} {
         stop "found [llength $slice_roots] cells behind the clock pins of [llength $slices] slices"
+    }
+    set_disable_timing $slice_roots
+} elseif {!$alone} {
+    foreach slice $slices {
+        set net [get_nets -of_objects [get_pins $slice/$clock_pin]]
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $drivers] != 1 || [llength $loads] != 1} {
+            stop "the clock pin of $slice shares its net with [expr {[llength $drivers] + [llength $loads] - 1}] other pins"
+        }
+        lappend slice_roots {*}[get_pins -of_objects [get_cells -of_objects $drivers] -filter "direction == input"]
     }
     set_disable_timing $slice_roots
 }
