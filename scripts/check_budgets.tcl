@@ -59,7 +59,9 @@ judge slvt_pct <= 28.0 "SLVT at most 28% of cells"
 
 # Clock budgets inside a slice: tap to flop at SS, SRAM lead at FF
 judge flop_clock_insertion_WC <= 320.0 "insertion from the tap at most 320 ps at SS"
-judge sram_clock_lead_BC >= 30.0 "SRAM clock pins at least 30 ps ahead at FF"
+# The lead's limit on the router's extraction is the specification's (section Clock tree): what the worst SRAM
+# input's hold at FF in flat timing leaves of the lead, plus the 10 ps allowance, counted on this extraction
+judge sram_clock_lead_BC >= 26.0 "SRAM clock pins at least 26 ps ahead at FF"
 
 # Scan enable inside the slice: the slow view's setup on scan_en, the slice's part of the shift budget
 if {$slow_view ne ""} {

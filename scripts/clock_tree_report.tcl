@@ -10,7 +10,9 @@ set insertion_limit [setting CLOCK_INSERTION_LIMIT 650]
 set tap_limit [setting CLOCK_TAP_LIMIT 320]
 set inside_limit [setting CLOCK_INSIDE_LIMIT 320]
 set spread_limit [setting CLOCK_TAP_SPREAD_LIMIT 10]
-set lead_limit [setting SRAM_LEAD_LIMIT 30]
+# The SRAM lead's limit on sign-off's parasitics is the specification's (section Clock tree): what the worst SRAM
+# input's hold at FF leaves of the lead, plus the 10 ps allowance
+set lead_limit [setting SRAM_LEAD_LIMIT 18]
 set station_cells [setting STATION_CELLS {u_station_* u_spine.*}]
 set clock_pin [setting SLICE_CLOCK_PIN clk]
 say "clock: $clock at corner $corner"
@@ -47,6 +49,7 @@ proc smallest {values} {
 # Sort the clock pins of the domain into flops and SRAMs, at the top and in each slice
 # Clock gates are no sinks of the tree and are left out.
 set arrivals [dict create]
+set memories [dict create]
 set stations {}
 foreach pin [all_registers -rise_clock $clock -clock_pins] {
     set instance [get_property $pin instance]
@@ -58,6 +61,9 @@ foreach pin [all_registers -rise_clock $clock -clock_pins] {
         set owner top
     }
     set kind [expr {[get_property $instance is_memory] ? "sram" : "flop"}]
+    if {$kind eq "sram"} {
+        dict lappend memories $owner $instance
+    }
     set time [clock_arrival $pin]
     dict lappend arrivals $owner,$kind $time
     if {$owner eq "top" && $kind eq "flop"} {
@@ -111,6 +117,19 @@ foreach slice $slices {
     figure ${label}_${slice}_clock_skew_ps [expr {[largest $inside] - [smallest $inside]}]
     figure ${label}_${slice}_sram_lead_ps [expr {[mean $inside] - [largest $srams]}] {*}[at_corner $fast_corner >= $lead_limit]
     figure ${label}_${slice}_sram_lead_most_ps [expr {[mean $inside] - [smallest $srams]}]
+    # The hold slack of the slice's worst SRAM input, from which the lead's limit is derived (specification,
+    # section Clock tree)
+    set inputs [get_pins -of_objects [dict get $memories $slice] -filter "direction == input && is_clock == 0"]
+    if {![llength $inputs]} {
+        stop "no SRAM input pins in $slice"
+    }
+    set paths [find_timing_paths -path_delay min -to $inputs -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        stop "no hold check at the SRAM inputs of $slice"
+    }
+    set worst [lindex $paths 0]
+    figure ${label}_${slice}_sram_input_hold_ps [get_property $worst slack]
+    say "clock: $slice worst SRAM input hold at [get_full_name [get_property $worst endpoint]]"
 }
 figure ${label}_clock_tap_spread_ps [expr {[largest $taps] - [smallest $taps]}] <= $spread_limit
 
