@@ -6,6 +6,8 @@
 #   ECO_CORNERS    corners to load, as CORNER:ROLE (SS:slow TT:typical FF:fast); more than one are defined as scenes
 #   ECO_KIT_LIBS   the kit's NLDM library folder
 #   ECO_SLICE_VIEWS the slice's timing views, acl_slice_ROLE.lib
+#   ECO_SLICE_SLOW  the view read for the slow role in place of acl_slice_slow.lib (optional): the budget view,
+#                   so that the ECO's moves hold each slice input to its budget as the layout did
 #   ECO_SDC        constraints of the functional mode
 #   ECO_SWAPS      files of swaps to make first, one "instance master" a line (optional)
 #   ECO_TIMING     0 to read no parasitics or constraints (default 1)
@@ -90,7 +92,12 @@ foreach corner $eco_corners {
       asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
   }
   set libs [lmap file $files {file join $kit $file}]
-  lappend libs [file join [eco_setting ECO_SLICE_VIEWS] acl_slice_[dict get $eco_roles $corner].lib]
+  set role [dict get $eco_roles $corner]
+  if {$role eq "slow" && [eco_setting ECO_SLICE_SLOW none] ne "none"} {
+    lappend libs [eco_setting ECO_SLICE_SLOW]
+  } else {
+    lappend libs [file join [eco_setting ECO_SLICE_VIEWS] acl_slice_$role.lib]
+  }
   foreach lib $libs {
     if {![file readable $lib]} {
       error "eco: no library $lib"
