@@ -23,8 +23,18 @@ SLICE_LEF ?= $(SLICE_VIEWS)/acl_slice.lef
 SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/acl_slice_slow.lib
 SLICE_LIB_FAST ?= $(SLICE_VIEWS)/acl_slice_fast.lib
 
+# The top's synthesis, layout and ECO read the slow view with each port's setup arc (inputs) or delay (outputs)
+# raised by the setup slack that the slice alone keeps at that port against its budget, so that they time the top
+# against the port budgets themselves (specification, section Budgets, Slice ports). The slacks come from the slice
+# alone at SS on the router's extraction, in sta as flat timing measures them. Sign-off and the hand-off keep the
+# slice's own views.
+SLICE_LIB_FLOW ?= $(SLICE_VIEWS)/acl_slice_slow_budget.lib
+SLICE_BUDGET_DIR = $(SLICE_VIEWS)/budget_ss
+SLICE_BUDGET_SLACKS = $(SLICE_BUDGET_DIR)/port_slacks.txt
+SLICE_BUDGET_VIEW = python3 scripts/slice_budget_view.py --least-pins 400
+
 # The kit's SS libraries, then the slice's view in place of the SRAM
-TOP_SYNTH_LIBS := $(filter-out %/fakeram_256x$(SLOTS).lib,$(SYNTH_LIBS)) $(SLICE_LIB_SLOW)
+TOP_SYNTH_LIBS := $(filter-out %/fakeram_256x$(SLOTS).lib,$(SYNTH_LIBS)) $(SLICE_LIB_FLOW)
 
 # Level checks
 # The equivalence check reads the top's RTL with the slice as a black box of the slice's own ports, written from
@@ -46,14 +56,27 @@ $(TOP_BOX): rtl/acl_slice.sv
 # The stock flow at four threads, with the slice's views
 # High effort took the worst path outside the slice chains from -52 to -5 ps at placement, for 4 s more.
 TOP_ORFS = $(call ORFS,goldfield_acl) NUM_CORES=$(TOP_THREADS) PNR_EFFORT=high SLICE_LEF=$(SLICE_LEF) \
-  SLICE_LIB_SLOW=$(SLICE_LIB_SLOW) SLICE_LIB_FAST=$(SLICE_LIB_FAST)
+  SLICE_LIB_SLOW=$(SLICE_LIB_FLOW) SLICE_LIB_FAST=$(SLICE_LIB_FAST)
 TOP_RESULTS = $(call RESULTS,goldfield_acl)
 TOP_LOGS = $(BUILD_DIR)/goldfield_acl/logs/asap7/goldfield_acl/base
 
-goldfield_acl-synth:
+# The slice alone's port slacks for the budget view
+slice-budget-slacks: acl_slice-views
+	@$(STAGE_RUN) slice-budget-slacks $(SLICE_VIEWS)/budget.stamp $(SLICE_BUDGET_SLACKS) \
+	  -- $(call RESULTS,acl_slice)/6_final.v $(call RESULTS,acl_slice)/6_final.spef constraints/acl_slice_func.sdc \
+	     scripts/flat_timing.tcl $(FLAT_SRAM_LIB) -- \
+	  $(MAKE) --no-print-directory slice-budget-slacks-session
+
+slice-budget-slacks-session: FLAT_RUN = $(FLAT_STA)
+slice-budget-slacks-session:
+	@$(call FLAT_SESSION,func,ss,slacks,$(SLICE_BUDGET_DIR),alone,SLICE_SPEF=$(call RESULTS,acl_slice)/6_final.spef)
+
+goldfield_acl-synth: slice-budget-slacks
 	@mkdir -p $(TOP_SYNTH)
+	@$(SLICE_BUDGET_VIEW) --view $(SLICE_LIB_SLOW) --slacks $(SLICE_BUDGET_SLACKS) --out $(SLICE_LIB_FLOW).new && \
+	  mv $(SLICE_LIB_FLOW).new $(SLICE_LIB_FLOW)
 	@$(STAGE_RUN) goldfield_acl-synth $(TOP_SYNTH)/stamp $(TOP_SYNTH)/goldfield_acl.v \
-	  -- $(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(SLICE_LIB_SLOW) -- \
+	  -- $(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(SLICE_LIB_FLOW) -- \
 	  bash -o pipefail -c 'SYNTH_TOP=goldfield_acl SYNTH_OUT=$(TOP_SYNTH) SYNTH_THREADS=$(TOP_THREADS) \
 	    SYNTH_LIBS="$(TOP_SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	    SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_KEEP="$(TOP_KEEP)" \
@@ -62,7 +85,7 @@ goldfield_acl-synth:
 
 goldfield_acl-floorplan: goldfield_acl-synth
 	@$(STAGE_RUN) goldfield_acl-floorplan $(TOP_DIR)/floorplan.stamp $(TOP_RESULTS)/2_floorplan.odb \
-	  -- $(TOP_SYNTH)/goldfield_acl.v $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
+	  -- $(TOP_SYNTH)/goldfield_acl.v $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB_FLOW) $(SLICE_LIB_FAST) \
 	     $(wildcard flow/goldfield_acl/*) $(wildcard flow/common/*) -- \
 	  bash -o pipefail -c 'mkdir -p $(TOP_RESULTS) && \
 	    cp $(TOP_SYNTH)/goldfield_acl.v $(TOP_RESULTS)/1_2_yosys.v && \
@@ -133,19 +156,22 @@ TOP_ECO_SIGNOFF_THREADS ?= 8
 TOP_ECO_SETUP_MARGIN ?= 1
 TOP_ECO_HOLD_MARGIN ?= 1
 # SLVT share that round 1 brings the top down to, taking cells with at least this much setup slack at SS to LVT
-# while the worst setup slack stays at least the last figure (or what it was, if less)
+# while the worst setup slack stays at least the last figure (or what it was, if less). Most of the top's SLVT
+# cells keep 50 to 150 ps at SS (run vt-classes-1), and with 150 ps the recovery ran out of cells at 28.7% on the
+# second release 1.3 run's layout; the batches are judged on the paths' own floors, so 80 ps is enough.
 TOP_ECO_RECOVER_PCT ?= 25
-TOP_ECO_RECOVER_SLACK ?= 150
+TOP_ECO_RECOVER_SLACK ?= 80
 TOP_ECO_RECOVER_WNS ?= 20
 # Port registers within this many ps of the mean, against the 35.45 of the specification's 5%
 TOP_ECO_SKEW_AIM ?= 30
 TOP_ECO_SDC_func := constraints/goldfield_acl_func.sdc
 TOP_ECO_SDC_shift := constraints/goldfield_acl_shift.sdc
-TOP_ECO_INPUTS = $(TOP_ECO_SCRIPTS) $(SLICE_VIEWS)/acl_slice_slow.lib $(SLICE_VIEWS)/acl_slice_typical.lib $(SLICE_VIEWS)/acl_slice_fast.lib \
+TOP_ECO_INPUTS = $(TOP_ECO_SCRIPTS) $(SLICE_LIB_FLOW) $(SLICE_VIEWS)/acl_slice_slow.lib $(SLICE_VIEWS)/acl_slice_typical.lib $(SLICE_VIEWS)/acl_slice_fast.lib \
   $(TOP_SIGNOFF) signoff/goldfield_acl.limits.toml $(TOP_ECO_SDC_func) $(TOP_ECO_SDC_shift)
 TOP_ECO_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/goldfield_acl/$(1).tcl RUN_LOG_NAME_STEM=6_eco_$(TOP_ECO_ROUND)_$(2) \
   ECO_ODB=$(abspath $(TOP_RESULTS))/6_1_fill.odb ECO_OUT=$(abspath $(TOP_ECO_DIR)) \
-  ECO_SPEF_DIR=$(abspath $(TOP_ECO_CHECK))/parasitics ECO_SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(3) > /dev/null
+  ECO_SPEF_DIR=$(abspath $(TOP_ECO_CHECK))/parasitics ECO_SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) \
+  ECO_SLICE_SLOW=$(abspath $(SLICE_LIB_FLOW)) $(3) > /dev/null
 TOP_ECO_SPEFS = $(addprefix $(TOP_ECO_CHECK)/parasitics/,SS.spef TT.spef FF.spef)
 TOP_ECO_TABLES = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(TOP_ECO_DIR)/ports_$(mode)_$(corner).txt))
 
@@ -194,5 +220,21 @@ goldfield_acl-eco-round:
 goldfield_acl-early: goldfield_acl-place
 	signoff run $(TOP_SIGNOFF) -j $(TOP_THREADS) --early $(TOP_DEF) --out $(BUILD_DIR)/signoff/goldfield_acl.early
 
-.PHONY: goldfield_acl-synth goldfield_acl-floorplan goldfield_acl-place goldfield_acl-cts goldfield_acl-grt \
+.PHONY: slice-budget-slacks slice-budget-slacks-session slice-budget-view-cases goldfield_acl-synth goldfield_acl-floorplan goldfield_acl-place goldfield_acl-cts goldfield_acl-grt \
   goldfield_acl-route goldfield_acl-final goldfield_acl-eco goldfield_acl-eco-round goldfield_acl-early
+
+# Show the budget view's writer refusing a file that is no library, one that never closes, a slack file with an
+# unparsed line and one that names a port without an arc
+slice-budget-view-cases: acl_slice-views
+	@failed=0; cases=$(SLICE_VIEWS)/budget_cases; mkdir -p $$cases; \
+	printf '# port setup_slack_ps hold_slack_ps\ncmp_valid 10.0 20.0\n' > $$cases/good.txt; \
+	printf '# port setup_slack_ps hold_slack_ps\ncmp_valid ten 20.0\n' > $$cases/unparsed.txt; \
+	printf '# port setup_slack_ps hold_slack_ps\nno_such_port 10.0 20.0\n' > $$cases/no_arc.txt; \
+	echo "cell (x) {}" > $$cases/not_a_library.lib; head -n 4000 $(SLICE_LIB_SLOW) > $$cases/truncated.lib; \
+	for name in not_a_library:good truncated:good slow:unparsed slow:no_arc; do \
+	  view=$${name%%:*}; slacks=$${name#*:}; \
+	  if [ $$view = slow ]; then view=$(SLICE_LIB_SLOW); else view=$$cases/$$view.lib; fi; \
+	  if python3 scripts/slice_budget_view.py --view $$view --slacks $$cases/$$slacks.txt --out $$cases/out.lib; then \
+	    echo "case $$name: FAIL (accepted)"; failed=1; else echo "case $$name: ok (refused)"; fi; \
+	done; \
+	exit $$failed
