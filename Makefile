@@ -101,13 +101,14 @@ acl_slice-budgets: acl_slice-views
 
 ci: $(addprefix sources-,$(SIGNOFF_LEVELS)) $(addprefix coverage-,$(SIGNOFF_LEVELS)) bench-xcheck $(addsuffix -flow-check,$(LEVELS)) equiv \
   $(addprefix early-,$(SIGNOFF_LEVELS)) targets acl_slice-budgets scan-shift-acl_slice floorplan-check floorplan-check-cases \
-  ir-grid-cases sram-view-cases
+  ir-grid-cases sram-view-cases slice-budget-view-cases
 
 clean:
 	rm -rf build/handoff $(SRAM_VIEW_DIR) $(foreach level,$(LEVELS),build/$(level) build/synth_$(level) build/signoff/$(level) build/signoff/$(level).*)
 
 # SLVT share of each routed level, which the specification holds to 28% at each level
-VT_SHARE = python3 scripts/check_vt_share.py --limit 28
+VT_SHARE = python3 scripts/check_vt_share.py --limit 28 \
+  --lefs $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 vt-share: goldfield_acl-final
 	@failed=0; \
 	$(VT_SHARE) --def build/acl_slice/results/asap7/acl_slice/base/6_final.def --macros fakeram_256x$(SLOTS) || failed=1; \
