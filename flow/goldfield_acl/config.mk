@@ -51,7 +51,11 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export SCAN_PIPE_SPACING = 350
 export SCAN_CHAIN_REPORT = $(WORK_HOME)/scan_chains.txt
 export SCAN_EN_PITCH = 75
-export SCAN_EN_GROUP = 24
+# Each branch of the scan enable tree drives at most 16 flops. With 24, one branch's BUFx4f drove 79 fF at SS,
+# 54 fF of it wire, and sign-off's timer read a slew of 337 ps at its far loads against the 320 ps limit, where the
+# flow's timer read 179 ps (release 1.3 run, u_spine.cmp_src_prefix[7]/SE); the repair on global routes had split
+# such nets up to release 1.2.
+export SCAN_EN_GROUP = 16
 
 # Power grid
 export PDN_TCL = $(TOP_FLOW_DIR)/grid.tcl
