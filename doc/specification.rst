@@ -545,8 +545,44 @@ update engine, and it holds by 17.5 ps:
     17.5  slack (run slice-signoff-3)
 
 So the mean lead may fall by about 17 ps, to about 19 ps, before any SRAM
-input misses hold. The lead must stay at 30 ps or more at FF, which keeps
-11 ps for the difference between the flow's and sign-off's extraction.
+input misses hold. Up to release 1.2 the lead had to stay at 30 ps or
+more at FF on every extraction, which kept 11 ps for the difference
+between the flow's and sign-off's extraction. The clock report, however,
+measures the lead on sign-off's own parasitics, where that difference
+does not arise, and there it read 27.3 ps in release 1.2 while the
+slice's own report read 35.5 ps on the router's extraction of the same
+layout.
+
+The limit is therefore derived for each extraction on which it is
+judged, from the worst SRAM input's hold slack at FF in flat timing over
+all eight placements, which the clock report now gives. On the release
+1.2 slice (the layout of releases 1.2 and 1.3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item, FF
+     - Sign-off's parasitics (clock report)
+     - Router's extraction (slice report)
+   * - Lead measured
+     - 27.3 ps
+     - 35.5 ps
+   * - Worst SRAM input hold slack, flat, every placement
+     - 20.2 ps (``wd_in[73]`` of ``u_dst_sram_3``)
+     - 20.2 ps
+   * - Lead the inputs need (measured less slack)
+     - 7.1 ps
+     - 15.3 ps
+   * - Allowance
+     - 10 ps
+     - 10 ps
+   * - Limit
+     - 18 ps (17.1 rounded up)
+     - 26 ps (25.3 rounded up)
+
+The allowance is the 10 ps that the port budgets keep for a drift
+between layouts and extractions (section Budgets, Slice ports). A new
+slice layout needs the derivation again from its own hold slack.
 The lead is taken from the address and write-data paths, which have setup
 margin, and gives the read paths 80 ps at SS. Note that the lower row's clock pins are
 the slice's farthest sinks, about 390 um from the tap, yet must be its
@@ -592,6 +628,23 @@ The integration notes give the whole block at this power and at the kit
 model's. A slice drops 0.41% inside its share. The top's part is judged
 by sign-off's drop check and by the project's grid check, which loads each
 slice over its own pin feeds.
+
+The grid check gives two figures a rail, and they stand at different
+places. The top's part is the worst drop anywhere on the top's grid: a
+slice's pin or one of the top's own cells. The total is the worst drop
+at a slice's supply pins plus the slice's own worst drop, since a slice
+draws its current only through its pins. In release 1.3 (as in 1.2) the
+top's part lay at one of the top's own cells in the middle of the die,
+where most of the drop is on the M1 and M2 rails between the cell and
+the first via up to M3: 8.61 mV (1.230%) on VDD at the H-tree's
+``htree_column_1_buffer`` (429.1, 280.3 um), 5.6 mV of it along 5.6 um
+of M2, and 8.46 mV (1.209%) on VSS at the repair buffer ``rebuffer7034``
+in the spine (293.4, 261.1 um), 4.3 mV of it along 4.5 um of M2. The
+slices' pins drop far less, 2.69 mV on VDD at ``u_slice_5`` (765.4, 416.0
+um) and 4.17 mV on VSS at ``u_slice_0``'s south-west corner (14.3, 14.9
+um), and with the slices' own 2.59 and 2.90 mV they make the totals of
+0.755% and 1.011%. A total below the top's part therefore means that the
+top's worst point is one of its own cells, off the slices' supply path.
 
 Test and power structures
 -------------------------
@@ -837,13 +890,33 @@ compares it with the flat slack.
 
 Every slice must close inside these budgets in all eight placements.
 
-Sign-off times the top against the slices' own views, which leave the top
-whatever a slice's internal path does not use, so nothing in the top's
-own timing holds the input budget, and only the flat budget table judges
-it. A copy of the slow view with every lookup and update input's setup
-raised to 25 ps, read by the top's synthesis and layout alone, held every
-port within its budget, but the top then missed setup inside the west
-station (run top-route-30, runs/slice_budget_table.rst).
+The slices' own views leave the top whatever a slice's internal path
+does not use of each budget, so a top timed against them is not held to
+the budgets: the stations' paths into the slices took 14.3 ps less than
+their 400 ps in release 1.1 and 26.3 ps more in release 1.2. The top's
+synthesis, layout and ECO are therefore timed against a budget view of
+the slice: a copy of its slow view in which each port's setup arc (an
+input) or delay (an output) is raised by the setup slack that the slice
+alone keeps at that port against its budget, counted from the mean
+register arrival, at SS on the router's extraction. A top timed against
+it is timed against the budgets themselves, and no arc is lowered, so
+the copy is never looser than the slice. On the first layout with it
+(run top-route-34) every port of every slice was within its budgets in
+all eight placements, at SS and FF and in both modes, with 18.6 ps left
+at the least (``rule_key[44]`` of ``u_slice_6``, input setup at SS), and
+on the release 1.3 run's layout 2.1 ps (``scan_out[2]`` of ``u_slice_1``,
+output hold at SS) and 10.2 ps at an input's setup. A
+floor of 25 ps on the inputs' setup alone (top-route-30 and
+top-route-33) held the inputs but let ``cmp_src_hit`` of ``u_slice_4``
+take 12.0 ps more than its output budget.
+
+Sign-off keeps the slice's own views. Liberty gives an arc one delay
+table for the late and the early analysis alike, so the raised output
+delays would also make every path from a slice output look later for
+hold, and sign-off must time hold, at SS as at FF, against the slice as
+built. The budgets are judged exactly, port by port and placement by
+placement, by the flat budget table, which is one of the project's own
+checks of every release.
 
 The unshared clock is longest for slices 2, 3, 6 and 7, whose tree meets
 the stations' only at the spine's repeater: 565 to 605 ps at FF and 680
@@ -885,7 +958,8 @@ rest is split between the two levels.
 Both trees are built by script after global placement. The top's has a
 repeater every 75 um along the spine, each driving only the next repeater
 and a tap buffer, and the taps drive one branch buffer per slice pin and
-one per group of 24 nearby loads. The slice's tree halves its loads
+one per group of 16 nearby loads (24 up to release 1.3's first run,
+whose longest branch net broke the 320 ps slew limit in sign-off). The slice's tree halves its loads
 across their longer side down to leaves of 16 scan flops or clock gates,
 with a repeater every 60 um of wire.
 
