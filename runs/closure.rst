@@ -691,3 +691,211 @@ mean flop at FF on sign-off's parasitics, against 30.4 ps in release 1.1
 and the specification's 30 ps; the slice's own report reads 35.5 ps on
 the router's extraction, and the slice's sign-off holds every SRAM input.
 Both stand open.
+
+Release 1.3: the top's SLVT share
+---------------------------------
+
+The SLVT check failed on release 1.2's routed top:
+
+.. code-block:: text
+
+   vt-share: 18591 cells counted, 5645 SLVT
+   check slvt_pct 30.4% <=28% FAIL
+
+Its cells by class, with each SLVT cell's worst setup slack at SS on
+sign-off's parasitics (run vt-classes-1, ``scripts/vt_classes.tcl`` and
+``scripts/vt_classes.py`` on the release 1.2 database):
+
+.. code-block:: text
+
+   class                               cells   SLVT    <50   <100   <150  >=150
+   repair: rebuffering                  6599   2784     47    867   1079    791
+   logic from synthesis                 3616   1260    116    471    440    233
+   repair: slew and length buffers      2645    936     13    349    307    267
+   tree builder's buffers                153    153     23     45     27     58
+   H-tree group drivers                  143    117      4     39     34     40
+   H-tree branch delay chains            122     86     18     40      0     28
+   hold buffers                         1563     69     53     16      0      0
+   repair: rebuilt logic                 130     67      3     15     28     21
+   port buffers                          304     56     53      3      0      0
+   registers                            2945     37      7      2      5     23
+   scan pipeline flops                   149     33      0     15     12      6
+   clock gates                            35     24      7      7      6      4
+   H-tree nodes and taps                  25     23     11      6      2      4
+   scan enable tree                      162      0      0      0      0      0
+
+The clock network holds about 400 SLVT cells; the repairs' cells and the
+logic hold 5,000, most with 50 to 150 ps of setup at SS. The stage
+reports show where they were made: 23.2% SLVT after the clock tree,
+31.8% after global routing, with 2,467 cells more. On the global routes
+the flow's own buffering of 1,585 nets over the slices came first, and
+its estimate then put the stations' paths into the slices 193.8 ps short
+at SS; the repair resized 5,164 cells, 1,784 of them to a faster flavor,
+for paths that kept 50 to 150 ps on extracted wires.
+
+Fixes:
+
+* No repair on the global routes (``SKIP_INCREMENTAL_REPAIR``); the
+  routed repair times extracted wires and repairs what they show. On the
+  release 1.2 netlist and views the routed top came out at 22.9% SLVT
+  with 16,318 cells (18,593 before) and 906 hold buffers (1,563), and
+  23.5% after the ECO's first round, with sign-off's slack and clocks passing (run
+  top-route-32).
+* The ECO's recovery keeps the whole cone of the core-clock inputs (838
+  cells) and takes a batch back only if those paths lose slack or a path
+  from a register falls below 20 ps. Before, it stopped after 425 cells
+  in release 1.2 on the worst path's half picosecond. On top-route-34's
+  final layout it reaches its 25.0% aim without moving the worst path.
+* The clock cells were left in their flavors: the H-tree's branch chains
+  must move both ways by a swap of flavor after routing (section The ECO
+  on sign-off's parasitics), and the whole clock network holds only
+  about 400 SLVT cells.
+
+Holding the top to the slice budgets (next section) costs SLVT: on
+top-route-34 the top stood at 27.7% after the tree, 27.4% routed and
+27.0% after the ECO. The hold buffers took 2.80% of the cell area on the
+final routed top of top-route-34, against 4.80% on release 1.2's.
+
+Release 1.3: the slice budgets in the top's own flow
+----------------------------------------------------
+
+The table of release 1.2 missed 33 lookup and update inputs of u_slice_0
+to u_slice_3 at SS, by up to 26.3 ps:
+
+.. code-block:: text
+
+   miss func ss u_slice_2 in_setup -23.3 cmp_dst_prefix[61] 26.2
+   worst func ss u_slice_0 in_setup -18.4 upd_attr[0] 61.5
+
+The top's flow times the stations' paths into a slice against the
+slice's own view, whose setup arcs leave the top whatever the slice's
+internal path does not use. In release 1.2 the path to
+``cmp_dst_prefix[61]`` of u_slice_3 ran through a BUFx2 buffer on 28.7
+fF with a 164 ps slew, and kept 19.1 ps against the view.
+
+The earlier budget view (every lookup and update input's setup raised to
+25 ps) had left a 34.8 ps setup miss inside u_station_west on
+top-route-30, from ``g_arrived[1].priority_held[0]`` on column west 0's
+branch to ``rule_priority[9]`` on column west 1's, launched at 672.3 ps
+and captured 136 ps earlier. The cause was the ECO's plan: it moves every
+delay chain above a port register, and the west station's two branches,
+which clock 52 and 533 registers, also clock 35 and 19 scan pipeline
+flops. Its three rounds swapped cells of both chains back and forth,
+seeing only the ports, and left west 0's ten cells with four RVT and west
+1's nine with one SLVT. Two branches of one station should not stand apart by
+more than their build leaves; the plan now moves only chains whose
+registers are all port registers (271 of the 277 have one), and leaves
+the others as built.
+
+The input budget's split was not moved. The slice alone keeps 41 to 70
+ps of its 288 ps at the lookup and update inputs at SS (release 1.2 run),
+and the top needed up to 426.3 ps of its 400, so both sides together use
+all but about 15 ps of the 688 ps: no split leaves the top its 10 ps
+allowance and the slice positive slack at once, on release 1.2's layout.
+
+The budget view is now written from the slice alone's own port slacks:
+each port's setup arc (inputs) or delay (outputs) is raised by the slack
+that the slice keeps at that port against its budget, measured at SS on
+the router's extraction after the slice's views. The top's synthesis,
+layout and ECO read it; sign-off keeps the slice's own views (the
+specification's section Budgets, Slice ports, gives the reason).
+
+.. code-block:: text
+
+   run            view                          least margin, inputs setup SS   outputs setup SS
+   release 1.2    slice's own                   -26.3 ps (33 ports missed)       72.9 ps
+   top-route-33   inputs' setup floor of 25 ps   23.5 ps                        -12.0 ps (cmp_src_hit of u_slice_4)
+   top-route-34   per-port budget view           18.6 ps (rule_key[44], u_slice_6) 53.1 ps
+
+On top-route-34 every port of every slice was within its budgets in all
+eight placements, at SS and FF in both modes, and sign-off's slack and
+clocks passed (setup +3.0 ps, hold +3.4 ps). On top-route-33 the output
+miss lay behind an AO32x1 LVT gate with a 174 ps slew in the east
+station, which kept 29.3 ps against the slice's own view, so nothing in
+the flow repaired it.
+
+Release 1.3: the SRAM lead
+--------------------------
+
+The clock report read 27.3 ps at FF on sign-off's parasitics, against the
+30 ps that kept 11 ps for the difference between the router's extraction
+and sign-off's, while the slice's own report read 35.5 ps on the router's
+extraction. The clock report now gives each slice's worst SRAM input
+hold at FF in flat timing, and on the release 1.2 slice (which releases
+1.2 and 1.3 share) that is 20.2 ps in every placement, at ``wd_in[73]``
+of ``u_dst_sram_3``. The inputs thus need 7.1 ps of lead on sign-off's
+parasitics and 15.3 ps on the router's; with the budgets' 10 ps allowance
+the limits are 18 ps and 26 ps (the specification's section Clock tree).
+The lead itself did not change.
+
+Release 1.3: the sequencer port table
+-------------------------------------
+
+The 1.0 ps gap at SS matched the move of the mean: 600.4 ps flat against
+599.5 ps with the top timed against the slices' views. That timer counts
+each slice's clock pin as a register when it reads the views, since
+they carry setup and hold checks on it, and eight pins about 305 ps
+early move the mean of 2,699 registers by 0.9 ps; sign-off leaves macros
+out and named the same register as flat timing. Flat timing now
+disables the taps that drive the slices' clock pins while it reads the
+constraints. On release 1.2's layout the top timed alone then counts
+from ``u_spine.gen_side[9].held_fields[11]`` at 600.4 ps, like sign-off,
+and every row of the table reads a gap of 0.0 ps (also on top-route-33
+and top-route-34). The 1.0 ps tolerance is unchanged.
+
+Release 1.3: the release runs
+-----------------------------
+
+These runs were made in a checkout whose commits did not land
+(runs/runs.rst gives the commits that hold its work). The first run from
+a clean checkout (commit 33b81a6) built the same top
+as top-route-34, but sign-off's electrical check, which the layout runs
+before had not run, failed at SS:
+
+.. code-block:: text
+
+   fail slew/func/SS: 9 pins over; worst u_spine.cmp_src_prefix[7]$_DFF_P_/SE 0.3374 ns (at most 0.32)
+
+The pins hang on one branch of the scan enable tree, whose BUFx4f drove
+24 flops over 54 fF of wire (79 fF in all). The flow's timer read 179 ps
+of slew there on either extraction, sign-off's timer 337 ps, so no
+repair saw it; up to release 1.2 the repair on global routes had split
+such nets. The branches now drive 16 flops (commit 61ddf21).
+
+The second run (61ddf21) changed the layout from the placement on: the
+top came out of routing at 31.1% SLVT (27.4% on top-route-34), with
+31.4% already after the clock tree, and only 389 of its SLVT cells kept
+150 ps of setup at SS, so the recovery left it at 28.7%. The recovery now
+takes cells with 80 ps (commit fc2cff1), which its batch rule allows: in
+the release run it took 1,009 cells to LVT, to 25.0%, and the worst path
+stayed at 2.6 ps. The second run was stopped.
+
+The release run (fc2cff1) then passed everything. Made again from
+commit d5fff38 of this history, which holds the same flow and
+configuration, it gave the same figures to the last digit. Its SLVT cells by class
+(run vt-classes-2):
+
+.. code-block:: text
+
+   class                               cells   SLVT    <50   <100   <150  >=150
+   repair: rebuffering                  6449   2290     24    421   1755     90
+   logic from synthesis                 3608   1040    122    292    606     20
+   repair: slew and length buffers      1424    354      2     90    253      9
+   tree builder's buffers                150    150     23     61     18     48
+   H-tree group drivers                  149    122     12     45     23     42
+   H-tree branch delay chains            122     87     32     27     14     14
+   H-tree nodes and taps                  25     23     13      2      5      3
+   repair: rebuilt logic                 131     20     11      3      6      0
+   hold buffers                          818     19     18      1      0      0
+   clock gates                            35     18      6     12      0      0
+   port buffers                          304     16     16      0      0      0
+   scan pipeline flops                   148     11      4      7      0      0
+
+The top stands at 25.1% SLVT (4,150 of 16,533 cells; 30.4% in release
+1.2), the hold buffers at 2.52% of cell area on the final routed top
+(4.80%), and every slice port within its budgets in all eight
+placements, the least margin 2.1 ps at ``scan_out[2]`` of u_slice_1
+(output hold at SS) and 10.2 ps at an input's setup (``upd_mask[48]`` of
+u_slice_2 at SS). The sequencer table has no gap, the SRAM lead reads
+27.3 ps at FF against the derived 18 ps, and sign-off's slack keeps +1.0
+ps of setup at SS and +1.4 ps of hold at TT, at the sequencer inputs.

@@ -11,6 +11,17 @@ land. Their work stands in the commits of 22 December 2026 from 39c30ac
 to 7cead08, with the same content, so the commit hashes named in those
 rows (among them 01705db, d465ca6 and e433aba) are not in this history.
 
+The runs from vt-classes-1 to vt-classes-2 were likewise made in a
+checkout whose commits did not land. Their work stands in the commits of
+23 December 2026 from b39b673 to d5fff38, with the same content, so the
+commits named in those rows (f198bb5, 94fdc34, fee1f16, ce46c51, 33b81a6,
+61ddf21 and fc2cff1) are not in this history. fc2cff1 held the same flow
+and configuration as d5fff38, and the release 1.3 run was made again from
+d5fff38 (the rows release 1.3 and release 1.3 hand-off): its sign-off
+figures, flat tables and H-tree stage table equal the earlier run's to
+the last digit, so vt-classes-2, made on the earlier run's database,
+stands for the release layout.
+
 .. list-table::
    :header-rows: 1
 
@@ -971,3 +982,124 @@ rows (among them 01705db, d465ca6 and e433aba) are not in this history.
      - n/a
      - n/a
      - README
+   * - vt-classes-1
+     - 33b81a6
+     - goldfield_acl
+     - scripts/vt_classes.tcl and vt_classes.py on the release 1.2 database and sign-off's SS parasitics: of 5,645 SLVT cells, 2,784 rebuffering cells, 1,260 synthesis logic, 936 slew and length buffers and about 400 in the clock network; most with 50 to 150 ps of setup at SS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18,591
+     - closure.rst (Release 1.3: the top's SLVT share)
+   * - top-route-32
+     - f198bb5 (with 94fdc34's plan)
+     - goldfield_acl
+     - around release 1.2's slice, no repair on global routes: routed 22.9% SLVT, 16,318 cells, 906 hold buffers; 23.5% after the ECO's first round; sign-off slack and clocks pass after rounds 2 and 3
+     - +4.7 (ECO, SS)
+     - 0
+     - n/a
+     - n/a
+     - 0 (router)
+     - 16,318
+     - closure.rst (Release 1.3: the top's SLVT share)
+   * - top-route-33
+     - f198bb5 and 94fdc34 with the inputs' setup floor of 25 ps
+     - goldfield_acl
+     - as top-route-32 with the earlier budget view in the top's synthesis, layout and ECO: the plan kept the west station's shared chains; 27.9% SLVT; sign-off slack and clocks pass (setup +4.9 ps, hold +4.3 ps); flat table: every input within its budget (23.5 ps at least), cmp_src_hit of u_slice_4 12.0 ps over its output budget; sequencer table gap 0.0 ps
+     - +4.9 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - n/a
+     - 0 (router)
+     - 16,324
+     - closure.rst (Release 1.3: the slice budgets in the top's own flow)
+   * - top-route-34
+     - ce46c51 (with the recovery as before fee1f16)
+     - goldfield_acl
+     - as top-route-33 with the per-port budget view: 27.7% SLVT after the tree, 27.4% routed, 27.0% final; hold buffers 2.80% of cell area; sign-off slack and clocks pass (setup +3.0 ps, hold +3.4 ps); flat table: every port of every slice within its budgets at SS and FF in both modes, 18.6 ps at least; clock report and sequencer table pass (SRAM lead 27.3 ps against 18, gap 0.0 ps)
+     - +3.0 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - n/a
+     - 0 (router)
+     - 16,385
+     - closure.rst (Release 1.3 sections)
+   * - release 1.3, first run
+     - 33b81a6
+     - both
+     - make signoff SIGNOFF_ARGS=--record from a clean checkout with an empty build folder and HOME, stopped in the top's DRC once its electrical check had failed: acl_slice SIGNOFF PASS; the top's slew at SS 337.4 ps against 320 at nine scan enable pins of one branch of 24 flops (the flow's timer read 179 ps); ir and lvs passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,385
+     - closure.rst (Release 1.3: the release runs)
+   * - release 1.3, second run
+     - 61ddf21
+     - both
+     - as the first run with scan enable branches of 16 flops, stopped in the slice's sign-off: the top routed at 31.1% SLVT, and the ECO's recovery took all 389 cells that kept 150 ps, leaving 28.7%
+     - +0.1 (ECO inputs)
+     - n/a
+     - n/a
+     - n/a
+     - 0 (router)
+     - 16,536
+     - closure.rst (Release 1.3: the release runs)
+   * - release 1.3, earlier checkout
+     - fc2cff1
+     - both
+     - make signoff SIGNOFF_ARGS=--record from a clean checkout with an empty build folder and HOME (101 min, exit 0, a CI run beside it for its first half hour), with the figures of the release 1.3 row below: acl_slice SIGNOFF PASS (28 checks); goldfield_acl SIGNOFF PASS (29 checks; setup +1.0 ps at SS, hold +1.4 ps at TT, +1.7 at SS, +2.7 at FF; port registers within 32.6, 15.4 and 26.0 ps; drop 1.44% and 1.53%; 482.8 mW); every own check passes: vt-share 12.6% and 25.1%, the slice budget table (least margin 2.1 ps), the sequencer table (no gap), the clock report (SRAM lead 27.3 ps against 18), the H-tree report, the grid check (1.230% and 1.209%), scan shift and the floorplan checks
+     - +1.0 (sign-off)
+     - 0
+     - +1.4 (sign-off)
+     - n/a
+     - pass
+     - 16,533
+     - README; closure.rst; runs/signoff.csv; release_1_3_slice_budgets.txt; release_1_3_sequencer_ports.txt; htree_stages_1_3.txt; htree_report_1_3.rst
+   * - release 1.3 hand-off, earlier checkout
+     - fc2cff1
+     - both
+     - make handoff in that checkout: 33 views, 867.1 MB, with a manifest (320 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - handoff_1_3.rst
+   * - vt-classes-2
+     - fc2cff1
+     - goldfield_acl
+     - scripts/vt_classes.tcl and vt_classes.py on the release 1.3 database and sign-off's SS parasitics: 4,150 SLVT cells, 2,290 rebuffering, 1,040 synthesis logic, 354 slew and length buffers, about 400 in the clock network
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,533
+     - closure.rst (Release 1.3: the release runs)
+   * - release 1.3
+     - d5fff38
+     - both
+     - make signoff SIGNOFF_ARGS=--record from a clean checkout with an empty build folder and HOME (101 min, exit 0, a CI run of the same commit beside it for its first 27 minutes): acl_slice SIGNOFF PASS (28 checks); goldfield_acl SIGNOFF PASS (29 checks; setup +1.0 ps at SS, hold +1.4 ps at TT, +1.7 at SS, +2.7 at FF; port registers within 32.6, 15.4 and 26.0 ps; drop 1.44% and 1.53%; 482.8 mW); every own check passes: vt-share 12.6% and 25.1%, the slice budget table (least margin 2.1 ps), the sequencer table (no gap), the clock report (SRAM lead 27.3 ps against 18), the H-tree report, the grid check (1.230% and 1.209%), scan shift and the floorplan checks. runs/signoff.csv, the flat tables and the H-tree stage table equal those of the earlier checkout's run
+     - +1.0 (sign-off)
+     - 0
+     - +1.4 (sign-off)
+     - n/a
+     - pass
+     - 16,533
+     - README; closure.rst; runs/signoff.csv; release_1_3_slice_budgets.txt; release_1_3_sequencer_ports.txt; htree_stages_1_3.txt; htree_report_1_3.rst
+   * - release 1.3 hand-off
+     - d5fff38
+     - both
+     - make handoff in the release 1.3 checkout: 33 views, 867.1 MB, with a manifest (287 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - handoff_1_3.rst

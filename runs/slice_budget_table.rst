@@ -338,3 +338,31 @@ Release 1.2 is therefore made with the slice's own views and the scan
 output budget of -80 ps (top-route-31): sign-off's slack and clocks pass
 after the ECO's second and third rounds. Its table is in the release
 record.
+
+Release 1.3: the top held to the budgets
+----------------------------------------
+
+The top's synthesis, layout and ECO now read a budget view of the slice,
+whose every port arc is raised by the setup slack that the slice alone
+keeps at that port against its budget (runs/closure.rst, Release 1.3: the
+slice budgets in the top's own flow). The west station's setup miss of
+top-route-30 came from the ECO's moves of clock chains shared with
+station registers, which the ECO no longer makes. On the release 1.3
+run's layout every port of every slice is within its budgets in all
+eight placements, at SS and FF, in both modes
+(runs/release_1_3_slice_budgets.txt):
+
+.. code-block:: text
+
+   check, corner        least margin   slice      port
+   input setup, SS          10.2 ps    u_slice_2  upd_mask[48]
+   input hold, FF           44.1 ps    u_slice_2  cmp_src_prefix[4]
+   input hold, SS           85.2 ps    u_slice_7  scan_in[0]
+   output setup, SS         77.4 ps    u_slice_6  cmp_src_hit
+   output hold, SS           2.1 ps    u_slice_1  scan_out[2]
+   output hold, FF          47.4 ps    u_slice_5  rule_slot[3]
+
+The input split of 400 and 288 ps was kept: on release 1.2's layout both
+sides together used all but about 15 ps of the 688 ps, so no split gave
+the top its 10 ps allowance and the slice positive slack at once, and
+the budget view closes the table without a new split.
