@@ -240,7 +240,7 @@ die size.
 The SRAM figures are estimates: the specification assumes 1.5 mW for each
 SRAM, and the kit's SRAM view is a typical-only abstract model. That
 model states about 4.0 mW for each SRAM. Counted at that power as well
-(5.5 mW for each SRAM, run ir-kit-1), a slice draws 160.8 mW and the whole block
+(5.5 mW for each SRAM, runs ir-kit-1 and ir-kit-2), a slice draws 160.8 mW and the whole block
 about 1,299 mW, which is the figure that every drop result up to
 release 1.1 rests on.
 
@@ -259,8 +259,9 @@ first via. The total is the worst slice pin's drop plus that slice's own
 (VDD at ``u_slice_5``, 765.4 x 416.0 um, 2.69 mV and 2.59 mV; VSS at
 ``u_slice_0``'s south-west corner, 14.3 x 14.9 um, 4.17 mV and 2.90 mV),
 so it can be below the top's part. At the kit model's SRAM power the
-grid check read 1.459% on VDD and 1.974% on VSS for the top's part, and
-1.533% and 2.389% in all, on the release 1.2 layout (run ir-kit-1).
+grid check reads 1.509% on VDD and 1.974% on VSS for the top's part, and
+1.533% and 2.389% in all, on the release 1.3 layout (run ir-kit-2; 1.459%
+on VDD on the release 1.2 layout, run ir-kit-1).
 
 Hand-off views
 --------------
