@@ -34,6 +34,11 @@ Clocks and resets
      - Fabric reset, active low, asynchronous assertion, release
        synchronized by two flops.
 
+The handshake, its STATUS cycle counts and the reset behaviour below
+hold at these two periods. Other clock periods are not supported. Either
+clock may be stopped while STATUS.BUSY reads 0, and the other domain
+works on.
+
 Both clocks run at 250 MHz in scan shift mode.
 
 In the rest of this document, edge E1 is the first rising edge of a
@@ -94,7 +99,9 @@ Sequencer interface
      - out
      - 1
      - The block asks for bubbles. High from the start of a
-       WRITE_PATTERN in the core until it ends.
+       WRITE_PATTERN in the core until it ends. For a WRITE_PATTERN that
+       a slice refuses it may be high for up to 16 cycles, and no bubble
+       is used.
    * - ``seq_res_valid``
      - out
      - 1
@@ -105,9 +112,9 @@ Sequencer interface
      - Some valid rule matched.
    * - ``seq_res_rule``
      - out
-     - 10
-     - Winning rule as {slice, slot}, bits 9:7 the slice and 6:0 the
-       slot. Zero on a miss.
+     - 3 + log2(SLOTS)
+     - Winning rule as {slice, slot}, the slice in the top three bits
+       (9:7 at 128). Zero on a miss.
 
 Every result port is driven by a register with no logic after it.
 ``seq_res_hit`` and ``seq_res_rule`` are zero in every cycle in which
@@ -183,7 +190,7 @@ A WRITE_PATTERN reads and writes back each of the 256 SRAM words in
 order of word address, one read and one write per granted bubble. A
 grant in the cycle right after a read bubble is not used, because the
 word is still being updated, so a pattern write takes between 512 and
-767 granted bubbles. Lookups are never delayed or changed by a pattern write, because
+768 granted bubbles. Lookups are never delayed or changed by a pattern write, because
 the slot that it writes is invalid in both epochs.
 
 AHB-Lite interface
@@ -266,7 +273,9 @@ Every register resets to zero on ``ahb_hresetn`` unless stated.
    * - 0x008
      - CMD
      - RW
-     - bits 2:0 OP, 5:4 TABLE, 10:8 SLICE, 22:16 SLOT.
+     - bits 2:0 OP, 5:4 TABLE, 10:8 SLICE, SLOT in bits 16 up to
+       15 + log2(SLOTS) (22:16 at 128). Higher bits read 0 and are not
+       stored.
    * - 0x00C
      - ATTR
      - RW
@@ -283,7 +292,7 @@ Every register resets to zero on ``ahb_hresetn`` unless stated.
    * - 0x030
      - INFO
      - R
-     - bits 7:0 slots per slice per table (128), 15:8 slices (8), 23:16
+     - bits 7:0 slots per slice per table (SLOTS), 15:8 slices (8), 23:16
        latency in cycles (24). Constant.
 
 Unused bits read as zero. A compression table uses bits 63:0 of the
@@ -414,9 +423,11 @@ Reset behaviour
 
 A core reset (``rst_n`` low):
 
-* empties the lookup pipeline. No result leaves for a header sampled
-  before or during the reset, and ``seq_res_valid`` is low from the
-  first ``clk`` edge of the reset until the first new result.
+* empties the lookup pipeline. A result on the port in the cycle in
+  which ``rst_n`` falls is sampled at the first ``clk`` edge of the reset
+  as usual. After that edge ``seq_res_valid`` is low until the first new
+  result, and no result leaves for a header sampled before or during the
+  reset.
 * clears every valid bit, class ID and priority, and makes epoch 0
   current. The SRAM contents are kept, and they are undefined after
   power-up, so every slot must get a WRITE_PATTERN before it is made
@@ -433,14 +444,14 @@ A fabric reset (``ahb_hresetn`` low):
 
 * clears CMD, ATTR, VALUE, MASK and STATUS.RESULT. It does not clear the
   command register that the last GO loaded.
-* does not stop a command that the core has accepted. It completes in
+* does not stop a command whose GO was taken before the reset. It completes in
   the core, and its result is lost. STATUS.BUSY reads 1 until the core
   is idle again, and GO is ignored until then.
 * After release, the first transfer that is accepted is the one whose
   address phase is at edge E3. Transfers at E1 and E2 are ignored, with
   OKAY and zero read data. From E3, STATUS.BUSY reads 1 until the
-  synchronized acknowledge and busy levels have both been seen low, which
-  takes at least two ``ahb_hclk`` cycles even when the core is idle. A GO
+  synchronized acknowledge and busy levels have both been seen low. A read
+  at E3 returns BUSY 1, and with the core idle a read at E4 returns 0. A GO
   in that time is ignored, so you poll BUSY before the first GO.
 
 Neither reset affects the other domain's registers. During a reset
@@ -558,7 +569,7 @@ register.
      - Priority of the slice's winner, zero on a miss.
    * - ``rule_slot``
      - out
-     - 7
+     - log2(SLOTS)
      - 20
      - Slot of the slice's winner, zero on a miss.
    * - ``upd_valid``
@@ -583,7 +594,7 @@ register.
      - TABLE, 0 to 2.
    * - ``upd_slot``
      - in
-     - 7
+     - log2(SLOTS)
      -
      - SLOT.
    * - ``upd_epoch``

@@ -239,7 +239,7 @@ follows a CLEAR_VALID could otherwise change a priority that an older
 lookup is still comparing. COMMIT itself never waits.
 
 A header and a bubble grant in the same cycle give a lookup, and the grant
-is ignored. A WRITE_PATTERN needs 512 to 767 granted bubbles
+is ignored. A WRITE_PATTERN needs 512 to 768 granted bubbles
 (Goldfield-ACL interfaces, section Bubbles).
 
 Clocks, resets and crossings
