@@ -195,6 +195,7 @@ module goldfield_acl_tb;
   int unsigned usable_bubbles;
   bit usable_fill;
   bit usable_write;
+  logic grant_requested;
 
   always @(negedge rst_n) begin
     core_reset_unsampled = 1;
@@ -231,13 +232,13 @@ module goldfield_acl_tb;
     end
   end
 
-  // Follow the read, skip and write order of a pattern write over the cycle just sampled. The block
-  // sees a bubble only while seq_bubble_req is high, and an idle cycle never counts.
+  // Follow the read, skip and write order of a pattern write over the cycle just sampled. A grant counts
+  // only if seq_bubble_req was high in the cycle in which it was given, and an idle cycle never counts.
   function automatic void count_usable_bubble();
     if (!rst_n) return;
     if (usable_fill) begin
       usable_fill = 0;
-    end else if (seq_bubble_grant && !seq_hdr_valid && seq_bubble_req === 1'b1) begin
+    end else if (seq_bubble_grant && !seq_hdr_valid && grant_requested === 1'b1) begin
       usable_bubbles++;
       usable_fill = !usable_write;
       usable_write = !usable_write;
@@ -337,6 +338,7 @@ module goldfield_acl_tb;
     end
     count_usable_bubble();
     drive_sequencer();
+    grant_requested = seq_bubble_req;
   end
 
   // ---------------------------------------------------------------------------
@@ -401,12 +403,61 @@ module goldfield_acl_tb;
     seq_hdr_ingress_port = header.ingress_port;
   endfunction
 
+  // Paced grants, with no headers: with paced_lead set, one in every cycle until seq_bubble_req is seen
+  // high, then from cycle paced_first after the rise one in every third cycle while it stays high, up to
+  // paced_limit grants
+  bit paced_on;
+  bit paced_lead;
+  int paced_first;
+  int unsigned paced_limit;
+  int unsigned paced_given;
+  int paced_cycle;
+  int paced_next;
+  bit paced_lead_grant;
+  int unsigned paced_rise_edge;
+  int unsigned paced_last_edge;
+  int unsigned paced_fall_edge;
+
+  function automatic bit paced_grant();
+    bit grant;
+    grant = 0;
+
+    // Mark the first cycle with seq_bubble_req high as cycle 0
+    if (paced_cycle < 0 && seq_bubble_req === 1'b1) begin
+      paced_cycle = 0;
+      paced_next = paced_first;
+      paced_rise_edge = edge_count;
+    end
+
+    // Mark the first cycle with seq_bubble_req low after the rise
+    if (paced_cycle >= 0 && seq_bubble_req !== 1'b1 && paced_fall_edge == 0) paced_fall_edge = edge_count;
+
+    // Grant before the rise, and keep whether the cycle before it had one
+    if (paced_cycle < 0) begin
+      grant = paced_lead;
+      paced_lead_grant = grant;
+      return grant;
+    end
+
+    // Grant every third cycle while the request stays high
+    if (seq_bubble_req === 1'b1 && paced_cycle >= paced_next && paced_given < paced_limit) begin
+      grant = 1;
+      paced_given++;
+      paced_next = paced_cycle + 3;
+      paced_last_edge = edge_count;
+    end
+    paced_cycle++;
+    return grant;
+  endfunction
+
   function automatic void drive_sequencer();
     bit header_now;
     bit grant_now;
     header_now = 0;
     grant_now = 0;
-    if (traffic_on) begin
+    if (paced_on) begin
+      grant_now = paced_grant();
+    end else if (traffic_on) begin
       if (seq_bubble_req === 1'b1 && chance(bubble_pct)) begin
         grant_now = 1;
       end else if (chance(header_pct)) begin
@@ -734,7 +785,7 @@ module goldfield_acl_tb;
       if (command.op == OP_WRITE_PATTERN && code == RESULT_DONE && granted_bubbles - bubbles_at_go < 2 * WORDS)
         fail($sformatf("WRITE_PATTERN done after only %0d granted bubbles", granted_bubbles - bubbles_at_go));
 
-      // The count starts a few cycles before the engine does, so it never falls behind the engine's own
+      // A pattern write uses every grant in this count, and needs 512 of them
       if (command.op == OP_WRITE_PATTERN && code == RESULT_DONE && usable_bubbles < 2 * WORDS)
         fail($sformatf("WRITE_PATTERN done after only %0d usable granted bubbles", usable_bubbles));
       model_code = model.execute(command);
@@ -1345,6 +1396,232 @@ module goldfield_acl_tb;
     traffic(30, 100, 30, 30);
     core_cycles(200);
     drain();
+  endtask
+
+  // Waits of the paced writes, in core cycles
+  localparam int PACED_HOLD_CYCLES = 100;
+  localparam int PACED_END_CYCLES = 200;
+
+  // Run one WRITE_PATTERN on paced grants, which must end on exactly the 512th of them. With lead set, a
+  // grant in the cycle before seq_bubble_req rises comes first and must not count, and the last grant is
+  // held back until the 511th has had time to end the write.
+  task automatic paced_write(command_t command, bit lead);
+    logic [31:0] status;
+    logic [1:0] code;
+    int waited;
+    int polls;
+    string name;
+    name = command_text(command);
+    if (lead) name = {name, " behind a lead grant"};
+
+    // Stop the traffic and let lookups in flight return
+    traffic_on = 0;
+    core_cycles(LATENCY + 4);
+
+    // Arm the pacer and GO
+    paced_lead = lead;
+    paced_first = lead ? 2 : 1;
+    paced_limit = lead ? 2 * WORDS - 1 : 2 * WORDS;
+    paced_given = 0;
+    paced_cycle = -1;
+    paced_lead_grant = 0;
+    paced_fall_edge = 0;
+    stage(command);
+    wait_idle();
+    note_go(command);
+    paced_on = 1;
+    ahb_write(REG_CTRL, 32'd1);
+
+    // Wait for the grants
+    waited = 0;
+    while (paced_given < paced_limit && waited < 6 * WORDS + 400) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (paced_cycle < 0) fail($sformatf("%s: seq_bubble_req never rose", name));
+    else if (paced_given < paced_limit) fail($sformatf("%s: seq_bubble_req fell after %0d grants", name, paced_given));
+
+    // Hold the last grant back while the write must still run
+    if (lead && paced_given == paced_limit) begin
+      if (!paced_lead_grant) fail($sformatf("%s: no grant in the cycle before seq_bubble_req rose", name));
+      core_cycles(PACED_HOLD_CYCLES);
+      ahb_read(REG_STATUS, status);
+      if (seq_bubble_req !== 1'b1 || status[0] !== 1'b1) begin
+        fail($sformatf("%s: ended on the 511th grant given while seq_bubble_req was high (now %b, STATUS %h)", name,
+                       seq_bubble_req, status));
+      end else begin
+        progress($sformatf("%s: still running %0d cycles after the 511th grant", name, PACED_HOLD_CYCLES));
+        paced_limit = 2 * WORDS;
+        waited = 0;
+        while (paced_given < paced_limit && waited < 10) begin
+          core_cycles(1);
+          waited++;
+        end
+      end
+    end
+
+    // Wait for the request to fall after the last grant
+    waited = 0;
+    while (seq_bubble_req === 1'b1 && waited < PACED_END_CYCLES) begin
+      core_cycles(1);
+      waited++;
+    end
+
+    // Grant one at a time if it did not, to learn on which grant the write ends
+    if (seq_bubble_req === 1'b1) begin
+      ahb_read(REG_STATUS, status);
+      fail($sformatf("%s: seq_bubble_req still high and STATUS %h, %0d cycles after the 512th grant", name, status,
+                     waited));
+      while (seq_bubble_req === 1'b1 && paced_given < 3 * WORDS - 1) begin
+        paced_limit = paced_given + 1;
+        waited = 0;
+        while (seq_bubble_req === 1'b1 && waited < PACED_HOLD_CYCLES) begin
+          core_cycles(1);
+          waited++;
+        end
+      end
+      if (seq_bubble_req === 1'b1) begin
+        fail($sformatf("%s: seq_bubble_req still high after %0d grants, aborting with a core reset", name,
+                       paced_given));
+        paced_on = 0;
+        core_reset_cycles(2);
+        wait_result(command, RESULT_ABORTED, code);
+        settle(command, code);
+        return;
+      end
+      progress($sformatf("%s: the write ended on grant %0d", name, paced_given));
+    end
+
+    // Read STATUS until BUSY falls
+    polls = 0;
+    do begin
+      ahb_read(REG_STATUS, status);
+      polls++;
+    end while (status[0] !== 1'b0 && polls < 20);
+    if (status[0] !== 1'b0) begin
+      fail($sformatf("%s: STATUS.BUSY still 1 after %0d reads once seq_bubble_req fell", name, polls));
+      wait_result(command, RESULT_DONE, code);
+    end else begin
+      code = status[5:4];
+      last_result = code;
+      if (code !== RESULT_DONE) fail($sformatf("%s: RESULT %s", name, result_name(code)));
+    end
+    paced_on = 0;
+    settle(command, code);
+    progress($sformatf("%s: %0d grants in cycles %0d to %0d of the request, which fell %0d cycles after the last, %s",
+                       name, paced_given, paced_first, paced_last_edge - paced_rise_edge,
+                       paced_fall_edge - paced_last_edge, result_name(code)));
+  endtask
+
+  // Prefixes of the paced writes: 0 without a lead grant, 1 with one, and 2 near both but matching neither
+  function automatic logic [63:0] edge_source(int index);
+    case (index)
+      0: return 64'h2001_0db8_aa00_0000 | (rand64() & 64'h00ff_ffff);
+      1: return 64'h2001_0db8_bb00_0000 | (rand64() & 64'h00ff_ffff);
+      default: return 64'h2001_0db8_ab00_0000 | (rand64() & 64'h00ff_ffff);
+    endcase
+  endfunction
+
+  function automatic logic [63:0] edge_destination(int index);
+    case (index)
+      0: return 64'hfd77_0000_0000_0000 | (rand64() & 64'h0000_ffff_ffff_ffff);
+      1: return 64'hfd88_0000_0000_0000 | (rand64() & 64'h0000_00ff_ffff_ffff);
+      default: return 64'hfd78_0000_0000_0000 | (rand64() & 64'h0000_ffff_ffff_ffff);
+    endcase
+  endfunction
+
+  function automatic command_t prefix_write(int table_id, int global_slot, logic [63:0] prefix, int length);
+    return make_command(OP_WRITE_PATTERN, table_id, global_slot, 0, prefix_value(prefix) & prefix_mask(length),
+                        prefix_mask(length));
+  endfunction
+
+  function automatic header_t edge_header(int source, int destination, int port);
+    header_t header;
+    header = make_directed(edge_source(source), edge_destination(destination), 6, port, 0, 3);
+    header.src_port = 16'd1000;
+    return header;
+  endfunction
+
+  task automatic test_bubble_edges();
+    rule_fields_t fields;
+    logic [KEY_BITS-1:0] value;
+    logic [KEY_BITS-1:0] mask;
+    command_t writes[$];
+    int attrs[$];
+    result_t result;
+    int unsigned hits_before;
+
+    // Patterns for every table, one set without and one with a lead grant
+    fields = any_fields();
+    fields.src_class = 8'h61;
+    fields.dst_class = 8'h62;
+    fields.dst_port = 8443;
+    rule_pattern(fields, value, mask);
+    writes.push_back(prefix_write(TABLE_SRC, at(2, 33), edge_source(0), 40));
+    writes.push_back(prefix_write(TABLE_DST, at(6, 90), edge_destination(0), 16));
+    writes.push_back(make_command(OP_WRITE_PATTERN, TABLE_RULE, at(4, 17), 0, value, mask));
+    attrs.push_back(8'h61);
+    attrs.push_back(8'h62);
+    attrs.push_back(7);
+    fields.src_class = 8'h63;
+    fields.dst_class = 8'h64;
+    rule_pattern(fields, value, mask);
+    writes.push_back(prefix_write(TABLE_SRC, at(5, 41), edge_source(1), 40));
+    writes.push_back(prefix_write(TABLE_DST, at(1, 66), edge_destination(1), 24));
+    writes.push_back(make_command(OP_WRITE_PATTERN, TABLE_RULE, at(7, 120), 0, value, mask));
+    attrs.push_back(8'h63);
+    attrs.push_back(8'h64);
+    attrs.push_back(9);
+
+    // Write each table on 512 grants from the cycle after the rise
+    progress("512 grants, one every third cycle from the cycle after seq_bubble_req rises");
+    for (int i = 0; i < 3; i++) paced_write(writes[i], 0);
+
+    // Write each table again behind a grant in the cycle before the rise
+    progress("a grant in every cycle before seq_bubble_req rises, then 512 from cycle 2");
+    for (int i = 3; i < 6; i++) paced_write(writes[i], 1);
+
+    // Give the slots classes and priorities and make them live
+    random_pct = 20;
+    traffic(100, 0);
+    foreach (writes[i]) begin
+      run(make_command(OP_WRITE_ATTR, writes[i].table_id, at(writes[i].slice, writes[i].slot), attrs[i]), RESULT_DONE,
+          1);
+      set_valid(writes[i].table_id, at(writes[i].slice, writes[i].slot));
+    end
+    commit();
+
+    // Check the model on both hits and their near misses
+    result = model.lookup(edge_header(0, 0, 8443), model.epoch);
+    if (result != {1'b1, RULE_BITS'(at(4, 17))})
+      fail($sformatf("model: first rule expected, got %s", rule_text(result)));
+    result = model.lookup(edge_header(1, 1, 8443), model.epoch);
+    if (result != {1'b1, RULE_BITS'(at(7, 120))})
+      fail($sformatf("model: second rule expected, got %s", rule_text(result)));
+    result = model.lookup(edge_header(0, 1, 8443), model.epoch);
+    if (result.hit) fail($sformatf("model: mixed classes must miss, got %s", rule_text(result)));
+    result = model.lookup(edge_header(2, 0, 8443), model.epoch);
+    if (result.hit) fail($sformatf("model: near source must miss, got %s", rule_text(result)));
+    result = model.lookup(edge_header(1, 2, 8443), model.epoch);
+    if (result.hit) fail($sformatf("model: near destination must miss, got %s", rule_text(result)));
+    result = model.lookup(edge_header(0, 0, 8444), model.epoch);
+    if (result.hit) fail($sformatf("model: other port must miss, got %s", rule_text(result)));
+
+    // Look up every pairing of the written prefixes and their near misses
+    for (int s = 0; s < 3; s++) begin
+      for (int d = 0; d < 3; d++) begin
+        directed.push_back(edge_header(s, d, 8443));
+        directed.push_back(edge_header(s, d, 8443));
+        directed.push_back(edge_header(s, d, 8444));
+      end
+    end
+    directed_pct = 60;
+    hits_before = results_hit;
+    traffic(100, 100);
+    core_cycles(400);
+    drain();
+    progress($sformatf("%0d results hit after the paced writes", results_hit - hits_before));
+    if (results_hit == hits_before) fail("no lookup hit after the paced writes");
   endtask
 
   task automatic test_core_reset();
@@ -2090,6 +2367,7 @@ module goldfield_acl_tb;
     scan_en = 0;
     scan_in = '0;
     traffic_on = 0;
+    paced_on = 0;
     directed_pct = 0;
     random_pct = 20;
     load_over_ones = 0;
@@ -2115,7 +2393,11 @@ module goldfield_acl_tb;
       "epoch": test_epoch();
       "rewrite": test_rewrite();
       "refuse": test_refuse();
-      "bubble": test_bubble();
+      "bubble": begin
+        test_bubble();
+        test_bubble_edges();
+      end
+      "bubble_edges": test_bubble_edges();
       "core_reset": test_core_reset();
       "fabric_reset": begin
         test_fabric_reset();
