@@ -31,12 +31,19 @@ module acl_port_out
     end
   end
 
-  // Register the bubble request
+  // Raise the bubble request four cycles after pattern_running
+  // A grant given in the request's first cycle then reaches the compression
+  // tables' update engines in the cycle in which they enter their pattern
+  // state. The request falls one cycle after pattern_running.
+  logic [2:0] running_delay;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      running_delay <= '0;
       seq_bubble_req <= 1'b0;
     end else begin
-      seq_bubble_req <= pattern_running;
+      running_delay <= {running_delay[1:0], pattern_running};
+      seq_bubble_req <= pattern_running & running_delay[2];
     end
   end
 

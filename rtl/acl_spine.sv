@@ -115,8 +115,20 @@ module acl_spine
     end
   end
 
+  // Register the bubble request beside the stage 1 grant
+  // Each grant is then gated with the request of the cycle in which it was given.
+  logic bubble_requested;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bubble_requested <= 1'b0;
+    end else begin
+      bubble_requested <= bubble_enable;
+    end
+  end
+
   assign lookup = hdr_valid & accept_open;
-  assign bubble = bubble_grant & ~hdr_valid & bubble_enable & accept_open;
+  assign bubble = bubble_grant & ~hdr_valid & bubble_requested & accept_open;
 
   // Advance the record
   always_ff @(posedge clk) begin
