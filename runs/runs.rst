@@ -1114,3 +1114,47 @@ stands for the release layout.
      - n/a
      - n/a
      - integration notes; README
+   * - bubble-bench-1
+     - 1c5406c, 8c3d831
+     - goldfield_acl
+     - the top bench's bubble run with the exact-count writes (bubble_edges), in both simulators: on the RTL of 1c5406c it fails with 6 errors (tables 0 and 1 need a 513th grant, table 2 ends on the 511th grant given while seq_bubble_req was high), the other eleven runs pass; on 8c3d831 all twelve runs pass in both simulators, the four-state reset check passes, and sign-off's lock, design, bench and mutants checks (the mutants 830 s) and coverage pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - closure.rst (Release 1.4: the bubble request)
+   * - top-bubble-1
+     - 8c3d831
+     - goldfield_acl
+     - make goldfield_acl-final on the RTL of 8c3d831 in the working checkout, then sign-off's slack, clocks and electrical (pass), flat timing, the clock and H-tree reports on sign-off's parasitics (the slice's from a slack-only run), vt-share (25.5%) and equivalence (pass)
+     - +4.8 (sign-off)
+     - 0
+     - +4.5 (sign-off)
+     - n/a
+     - 0 (router)
+     - 16,579
+     - closure.rst (Release 1.4: the bubble request)
+   * - release 1.4
+     - 8c3d831
+     - both
+     - make signoff SIGNOFF_ARGS=--record from a clean checkout with an empty build folder and HOME (87 min, exit 2): acl_slice SIGNOFF PASS (28 checks); goldfield_acl SIGNOFF PASS (29 checks; setup +4.8 ps at SS, hold +4.5 ps at FF, +6.5 at TT, +7.0 at SS; port registers within 17.3, 16.4 and 23.9 ps; drop 1.44% and 1.53%; 483.3 mW); the grid check stopped on a missing scipy in /usr/bin/python3, and make -k own-checks in the same checkout after installing python3-scipy passed every own check (17 min, exit 0): vt-share 12.6% and 25.5%, the slice budget table (least margin 8.3 ps), the sequencer table (no gap), the clock report (taps 310.1 to 311.7 ps, SRAM lead 27.3 ps against 18), the H-tree report, the grid check (1.293% and 1.291%), scan shift and the floorplan checks. Every sign-off figure equals top-bubble-1's
+     - +4.8 (sign-off)
+     - 0
+     - +4.5 (sign-off)
+     - n/a
+     - pass
+     - 16,579
+     - README; closure.rst; runs/signoff.csv; release_1_4_slice_budgets.txt; release_1_4_sequencer_ports.txt; htree_stages_1_4.txt; htree_report_1_4.rst
+   * - release 1.4 hand-off
+     - 8c3d831
+     - both
+     - make handoff in the release 1.4 checkout: 33 views, 872.6 MB, with a manifest (283 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - handoff_1_4.rst
