@@ -74,26 +74,26 @@ the same latency from ``clk`` at every corner:
      - Latency from ``clk`` to the mean register (ps)
      - Port registers' worst distance from it (ps)
    * - SS
-     - 607.9
-     - 32.6
+     - 601.0
+     - 17.3
    * - TT
-     - 488.6
-     - 15.4
+     - 483.1
+     - 16.4
    * - FF
-     - 424.4
-     - 26.0
+     - 419.3
+     - 23.9
 
 The figures come from sign-off's timing of the routed block on its own
-parasitics (the release 1.3 run; release 1.2 gave 600.4, 480.7 and 416.2
-ps, release 1.1 600.6, 482.8 and 419.2 ps, and release 1.0 614.9, 491.1
-and 424.5 ps), against a
+parasitics (the release 1.4 run; release 1.3 gave 607.9, 488.6 and 424.4
+ps, release 1.2 600.4, 480.7 and 416.2 ps, and release 1.1 600.6, 482.8
+and 419.2 ps), against a
 limit of 35.45 ps (5% of the period). The block reaches them by an ECO on
 sign-off's parasitics after routing, which moves the port registers'
 clock chains; a later change to the block's top level moves them again.
 Any difference in the sequencer's latency comes out of the 248 ps when
 the sequencer's clock is earlier, and out of the hold margin when it is
-later. At the sequencer inputs the block keeps only 1.0 ps of setup at SS
-and 1.4 ps of hold at TT (release 1.3), because the 5% derate on both clock paths, with no
+later. At the sequencer inputs the block keeps only 4.8 ps of setup at SS
+and 4.5 ps of hold at FF (release 1.4), because the 5% derate on both clock paths, with no
 common path credited, leaves 5 to 12 ps between setup and hold there: the
 sequencer's latency must match these figures to a few picoseconds, or the
 derate must be met by a common clock point that the analysis credits.
@@ -213,7 +213,7 @@ limit must be checked again with it. The feed points are listed in the
 top's sign-off configuration, written by ``make bump-sources`` from the
 die size.
 
-.. list-table:: Power at TT, each SRAM at the specification's 1.5 mW (release 1.3 run)
+.. list-table:: Power at TT, each SRAM at the specification's 1.5 mW (release 1.4 run)
    :header-rows: 1
 
    * - Load
@@ -228,40 +228,40 @@ die size.
      - 84.0 mA
    * - The top's own cells
      - none
-     - 12.5 mW
-     - 12.5 mW
-     - 17.8 mA
+     - 12.9 mW
+     - 12.9 mW
+     - 18.5 mA
    * - The whole block
      - 312 mW
-     - 170.8 mW
-     - 482.8 mW
+     - 171.3 mW
+     - 483.3 mW
      - 0.69 A
 
 The SRAM figures are estimates: the specification assumes 1.5 mW for each
 SRAM, and the kit's SRAM view is a typical-only abstract model. That
 model states about 4.0 mW for each SRAM. Counted at that power as well
-(5.5 mW for each SRAM, runs ir-kit-1 and ir-kit-2), a slice draws 160.8 mW and the whole block
+(5.5 mW for each SRAM, runs ir-kit-1 to ir-kit-3), a slice draws 160.8 mW and the whole block
 about 1,299 mW, which is the figure that every drop result up to
 release 1.1 rests on.
 
 The 3% static drop is split as 1% inside a slice and 2% in the top's
-grid. A slice drops 0.41% on its own (release 1.3 run). On the delivered
-layout (release 1.3) the sign-off command's drop check reads 1.44% on VDD
+grid. A slice drops 0.41% on its own (release 1.4 run). On the delivered
+layout (release 1.4) the sign-off command's drop check reads 1.44% on VDD
 and 1.53% on VSS for the top, and the project's own grid check (``make
-ir-grid``), which loads each slice over its own pin feeds, reads 1.230%
-on VDD and 1.209% on VSS for the top's part and 0.755% and 1.011% in all,
+ir-grid``), which loads each slice over its own pin feeds, reads 1.293%
+on VDD and 1.291% on VSS for the top's part and 0.755% and 1.011% in all,
 so the 2% share and the 3% total are met. The top's part is the worst
 point anywhere on the top's grid and lies at two of the top's own cells
-in the middle of the die (VDD at the H-tree buffer
-``htree_column_1_buffer``, 429.1 x 280.3 um; VSS at a repair buffer in
-the spine, 293.4 x 261.1 um), most of it on the M1 and M2 rails up to the
+in the middle of the die (VDD at the repair buffer ``rebuffer6898``,
+299.2 x 261.4 um; VSS at the repair buffer ``rebuffer7042``, 292.2 x
+261.1 um, both in the spine), most of it on the M1 and M2 rails up to the
 first via. The total is the worst slice pin's drop plus that slice's own
 (VDD at ``u_slice_5``, 765.4 x 416.0 um, 2.69 mV and 2.59 mV; VSS at
 ``u_slice_0``'s south-west corner, 14.3 x 14.9 um, 4.17 mV and 2.90 mV),
 so it can be below the top's part. At the kit model's SRAM power the
-grid check reads 1.509% on VDD and 1.974% on VSS for the top's part, and
-1.533% and 2.389% in all, on the release 1.3 layout (run ir-kit-2; 1.459%
-on VDD on the release 1.2 layout, run ir-kit-1).
+grid check reads 1.580% on VDD and 1.974% on VSS for the top's part, and
+1.533% and 2.389% in all, on the release 1.4 layout (run ir-kit-3; 1.509%
+on VDD on the release 1.3 layout, run ir-kit-2).
 
 Hand-off views
 --------------
@@ -303,18 +303,19 @@ through an SRAM is an estimate.
 Open items
 ----------
 
-The block's pending list is empty in release 1.3: both levels pass their
+The block's pending list is empty in release 1.4: both levels pass their
 whole sign-off, and every one of the project's own checks passes (the
 README names the run). Setup, hold, clock slew and port skew are met at
 every corner in both modes on sign-off's parasitics, and the block's DRC
 finds no rule broken beyond those that the kit's own blocks break too.
 You should still know of these thin margins before you integrate it:
 
-* The sequencer inputs keep only 1.0 ps of setup at SS and 1.4 ps of
-  hold at TT (release 1.3), in a window that the derate on both clock
+* The sequencer inputs keep only 4.8 ps of setup at SS and 4.5 ps of
+  hold at FF (release 1.4), in a window that the derate on both clock
   paths leaves 5 to 12 ps wide. The sequencer's clock latency must match
   the section Sequencer clock latency to a few picoseconds.
-* Every slice port is within its budgets in all eight placements, but
-  ``scan_out[2]`` of slice 1 keeps only 2.1 ps of its hold budget at SS.
+* Every slice port is within its budgets in all eight placements, the
+  least margin 8.3 ps at ``rule_priority[10]`` of slice 2 (output hold at
+  SS).
 * The slices' SRAM clock pins lead their flops by 27.3 ps at FF on
   sign-off's parasitics, and the worst SRAM input holds by 20.2 ps there.

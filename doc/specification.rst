@@ -240,7 +240,12 @@ lookup is still comparing. COMMIT itself never waits.
 
 A header and a bubble grant in the same cycle give a lookup, and the grant
 is ignored. A WRITE_PATTERN needs 512 to 768 granted bubbles
-(Goldfield-ACL interfaces, section Bubbles).
+(Goldfield-ACL interfaces, section Bubbles). The spine gates each grant
+with the ``seq_bubble_req`` level of the cycle in which it was given. The
+request rises four cycles after the executor starts a WRITE_PATTERN, so
+that a grant given in its first cycle reaches the compression tables'
+engines at stage 4 in the cycle in which they enter their pattern state,
+and it falls one cycle after every slice has answered.
 
 Clocks, resets and crossings
 ----------------------------
@@ -556,7 +561,7 @@ layout.
 The limit is therefore derived for each extraction on which it is
 judged, from the worst SRAM input's hold slack at FF in flat timing over
 all eight placements, which the clock report now gives. On the release
-1.2 slice (the layout of releases 1.2 and 1.3):
+1.2 slice (the layout of releases 1.2 to 1.4):
 
 .. list-table::
    :header-rows: 1
@@ -633,13 +638,13 @@ The grid check gives two figures a rail, and they stand at different
 places. The top's part is the worst drop anywhere on the top's grid: a
 slice's pin or one of the top's own cells. The total is the worst drop
 at a slice's supply pins plus the slice's own worst drop, since a slice
-draws its current only through its pins. In release 1.3 (as in 1.2) the
-top's part lay at one of the top's own cells in the middle of the die,
-where most of the drop is on the M1 and M2 rails between the cell and
-the first via up to M3: 8.61 mV (1.230%) on VDD at the H-tree's
-``htree_column_1_buffer`` (429.1, 280.3 um), 5.6 mV of it along 5.6 um
-of M2, and 8.46 mV (1.209%) on VSS at the repair buffer ``rebuffer7034``
-in the spine (293.4, 261.1 um), 4.3 mV of it along 4.5 um of M2. The
+draws its current only through its pins. In release 1.4 the top's part
+lies at two of the top's own cells in the spine, in the middle of the
+die, where most of the drop is on the M1 and M2 rails between the cell
+and the first via up to M3: 9.05 mV (1.293%) on VDD at the repair buffer
+``rebuffer6898`` (299.2, 261.4 um), 3.1 mV of it along 5.9 um of M2, and
+9.04 mV (1.291%) on VSS at the repair buffer ``rebuffer7042`` (292.2,
+261.1 um), 4.5 mV of it along 3.3 um of M2. The
 slices' pins drop far less, 2.69 mV on VDD at ``u_slice_5`` (765.4, 416.0
 um) and 4.17 mV on VSS at ``u_slice_0``'s south-west corner (14.3, 14.9
 um), and with the slices' own 2.59 and 2.90 mV they make the totals of
@@ -904,8 +909,8 @@ the copy is never looser than the slice. On the first layout with it
 (run top-route-34) every port of every slice was within its budgets in
 all eight placements, at SS and FF and in both modes, with 18.6 ps left
 at the least (``rule_key[44]`` of ``u_slice_6``, input setup at SS), and
-on the release 1.3 run's layout 2.1 ps (``scan_out[2]`` of ``u_slice_1``,
-output hold at SS) and 10.2 ps at an input's setup. A
+on the release 1.4 run's layout 8.3 ps (``rule_priority[10]`` of
+``u_slice_2``, output hold at SS) and 11.2 ps at an input's setup. A
 floor of 25 ps on the inputs' setup alone (top-route-30 and
 top-route-33) held the inputs but let ``cmp_src_hit`` of ``u_slice_4``
 take 12.0 ps more than its output budget.
@@ -1014,7 +1019,7 @@ The clock tree and hold repair will add to them.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 8018020, the last change to ``rtl/``. The
+The RTL is frozen at commit 8c3d831, the last change to ``rtl/``. The
 slice outline derived from it at 63% utilization (standard cells, taps
 and SRAMs over the core, 62.98% at the floorplan by the floorplan check)
 and the die that follows from it are:

@@ -1158,3 +1158,14 @@ stands for the release layout.
      - n/a
      - n/a
      - handoff_1_4.rst
+   * - ir-kit-3
+     - 8c3d831
+     - both
+     - make ir-grid-kit-power in the release 1.4 checkout: the slice's power and drop with the kit's own SRAM Liberty (5.5 mW for each SRAM): 160.8 mW, 0.41%; the top's grid check with that current: 1.580% VDD (at rebuffer7037 in the spine) and 1.974% VSS (at u_slice_0's south-west ground pins) for the top's part, 1.533% and 2.389% in all
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - integration notes; README
